@@ -1,0 +1,17 @@
+// Clock gate wrapper
+
+module rm_icg (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_mode,
+    output wire gclk
+);
+
+    ICGx1_ASAP7_75t_R u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_mode),
+        .GCLK (gclk)
+    );
+
+endmodule
