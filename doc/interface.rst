@@ -255,11 +255,15 @@ cycle. There is no back-pressure, and the cluster must take every response.
 every other response, are 0.
 
 The response to a command transferred in cycle ``c`` is valid in cycle
-``c + 9``. This latency is fixed and does not depend on the opcode, the
-outcome, the ring or the traffic on the other port. A build with fewer than 8
-entry lanes (parameter ``LANES`` below 8) answers every command in cycle
-``c + 10``. Responses on one port therefore come in the order of the commands,
-and one port never has two responses in one cycle.
+``c + 9`` when the command finds its partition's issue slot free. This latency
+does not depend on the opcode, the outcome or the ring. A build with fewer than
+8 entry lanes (parameter ``LANES`` below 8) answers such a command in cycle
+``c + 10``. A partition takes one command per cycle, so when port A, port B
+and the register port reach one partition in the same cycle, all but one wait
+in their port's skid buffer, and each cycle of waiting adds one cycle to the
+latency. After the issue slot nothing stalls. Responses on one port therefore
+come in the order of the commands, and one port never has two responses in one
+cycle.
 
 Rings
 -----
@@ -430,8 +434,8 @@ least 4 cycles of its clock, with the clock running.
    * - Reset
      - Effect
    * - ``rst_n``
-     - ``cmda_ready`` and ``cmdb_ready`` fall within three rising edges of
-       ``clk`` after ``rst_n`` falls, and only at a rising edge. Every command
+     - ``cmda_ready`` and ``cmdb_ready`` fall at the third or fourth rising
+       edge of ``clk`` after ``rst_n`` falls, and only at a rising edge. Every command
        transferred before they fall still gets its response, at its normal
        latency. Then every ring,
        every get in flight and every parked thread is forgotten, and wake-ups

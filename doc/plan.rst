@@ -1,0 +1,837 @@
+Design plan
+===========
+
+OLIVINE-RM keeps 1,024 descriptor rings for the 256 threads of the packet
+engine and moves up to 16 entries per cycle at 800 MHz. It is built in ASAP7
+and closed at the SS corner (0.63 V, 100 C) with a clock period of 1.25 ns.
+The block is hardened in two levels. The partition ``rm_part`` holds the
+rings of one quarter of the ring IDs and is placed four times, as ``u_part0``
+to ``u_part3``. The top ``olivine_rm`` holds the two command ports, the
+crossbars between them and the partitions, the wait list, the register port
+and the test access port.
+
+You find what the clusters and software see at the ports and registers in the
+Interface page. This page describes how the block produces it, and derives the
+sizes and margins that the layout and the constraints rely on.
+The level names, the instance names, the clock and mode names and the port
+names are fixed, because the sign-off limits refer to them.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Level
+     - Contents
+     - Planned cells
+     - Macros
+   * - ``rm_part``
+     - command pipeline, descriptor state, hazard scoreboard, entry banks
+       with rotation, memory BIST, 8 scan chains
+     - 24,000
+     - 2 ``fakeregfile_128x64`` (descriptors), 8 ``fakeram_256x64``
+       (entries)
+   * - ``olivine_rm``
+     - command ports, request and response crossbars, wait list and
+       walkers, register port, TAP, top BIST, reset controllers, 6 scan
+       chains
+     - 16,000
+     - 2 ``fakeregfile_128x64`` (wait list)
+
+Four partitions and the top give 112,000 cells and 42 macros. The parameter
+``LANES`` sets the number of 64-bit entry lanes of a partition. It is planned
+at 8 and may be set from 4 to 8 after the first synthesis, to come nearest the
+planned size. Note that the throughput target of 16 entries per cycle is only
+reached with 8 lanes, because it is measured with back-to-back 8-entry
+commands to one ring.
+
+Rings and descriptor state
+--------------------------
+
+Ring ID bits [1:0] select the partition, so consecutive rings fall into
+different partitions. Bits [9:2] are the local ring within the partition.
+
+A partition keeps one 64-bit descriptor word per local ring. The 256 words
+are split over two 1R1W register files of 128 words, and local ring bit 0
+selects the file. The descriptor holds the fields listed in Interface,
+Rings: base (8 bits), size (9), threshold (12), head (11), count (12), waiter
+(8) and waiter valid (1). These take 61 of the 64 bits.
+
+The 2,048 entries of a partition are 256 blocks of 8 entries, one block per
+row of the eight banks. The entry at ring position ``p`` is in bank
+``p mod 8``, at row ``(base + p div 8) mod 256``. Because base and size count
+whole blocks, every ring starts in bank 0, and any 8 consecutive ring
+positions fall into 8 different banks, across the wrap as well. A command therefore needs only two row addresses, the start row
+and the next row (wrapped back to the base), and a rotation of the eight
+lanes by ``p mod 8``.
+
+The threshold limit ``8 x size - 7`` is applied only when size is nonzero.
+Then ``8 x size`` is at least 8 and fits in 12 bits (at most 2,048), so the
+limit is at least 1 and never wraps. Compute it from the 9-bit size in a 12-bit
+result, and never apply it while size is 0. A threshold write stores the
+smaller of the written value and the limit. A base and size write with a
+nonzero size reduces a larger stored threshold to the new limit and keeps it
+otherwise. A base and size write with size 0 keeps the threshold unchanged.
+
+Partition pipeline
+------------------
+
+Both levels register every signal at their boundary. A partition retires one
+command per cycle, also when consecutive commands go to the same ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Stage
+     - Level
+     - Work
+   * - T_in
+     - top
+     - port register with a two-entry skid buffer, so that ``cmd*_ready``
+       is a register output, and thread checks
+   * - T_x
+     - top
+     - arbitration and select of port A, port B or register port for each
+       partition, registered above that partition
+   * - P_in
+     - part
+     - boundary register, command checks
+   * - P_rd
+     - part
+     - descriptor read address, scoreboard compare against the two
+       commands ahead, precomputed threshold and wrap limits
+   * - P_upd
+     - part
+     - register file data, forward select, count compare, update (the
+       descriptor loop)
+   * - P_adr
+     - part
+     - descriptor write-back, bank rows and lane enables, rotation of put
+       data
+   * - P_bank
+     - part
+     - bank access, inverse rotation of get data
+   * - P_out
+     - part
+     - boundary register for the response and the wait-list event
+   * - T_rsp
+     - top
+     - response select for each port and the port's output register
+
+Descriptor loop
+~~~~~~~~~~~~~~~
+
+The descriptor loop runs from the updated descriptor register in P_upd,
+through the forward select and the count compare, back to that register in
+one cycle. It contains only three things: a three-way select (register file
+data, the previous update, or the update before it), the 12-bit add and
+compare, and the decision whether the command succeeds. Everything else that
+the update needs (threshold limit, capacity, wrap limit of the head, the
+select lines) is computed in P_rd. The head update is an add and a compare
+against the precomputed wrap limit, and must be no deeper than the count
+path.
+
+The scoreboard has two entries. The write-back of command k-2 lands on the
+same clock edge as the register file read of command k, so command k takes
+that descriptor from the second forward entry. The BIST multiplexers in front
+of the register files sit on the read address, which is set up in P_rd, and
+so stay out of the loop.
+
+The longest path of the loop starts at the register file clock, because the
+macro's data arrives 218 ps after the clock edge, where a flop's would arrive
+after about 110 ps. The budget below was estimated with a gate-level model of
+the count path (select, add, fit and threshold compare, update select),
+mapped to the RVT cells of the SS library, placed, sized and timed with an
+ideal clock. The register file has typical views only (0.7 V, 25 C), so its
+218 ps and every figure in this table are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the path
+     - ps (estimate)
+   * - register file clock to data (typical view)
+     - 218
+   * - forward select, add, fit compare, success decision (10 cell levels)
+     - 578
+   * - fanout of the decision to the count bits (4 buffers)
+     - 120
+   * - update select at the register input (2 levels)
+     - 41
+   * - setup of the register
+     - 27
+   * - setup uncertainty
+     - 40
+   * - total, against 1,250
+     - 1,024
+   * - slack
+     - 226
+
+The path uses 0.82 of the period. From the updated descriptor register itself
+the same logic arrives 58 ps earlier and has 284 ps of slack. The path would
+still meet timing with the register file data arriving 444 ps after the clock,
+about twice its typical figure, and SLVT cells (up to 32% of the cells) remain
+in reserve. Sign-off timing of the real netlist replaces these figures.
+
+Latency
+~~~~~~~
+
+A command transferred in cycle c is in T_in in cycle c+1 and in T_x in
+cycle c+2. The partition answers six cycles after its command is presented
+(P_in to P_out), in cycle c+8, and T_rsp puts the response on the port in
+cycle c+9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - ``LANES`` = 8
+     - ``LANES`` < 8
+   * - T_in
+     - 1
+     - 1
+   * - T_x
+     - 1
+     - 1
+   * - P_in to P_out
+     - 6
+     - 6
+   * - second beat
+     - 0
+     - 1
+   * - T_rsp
+     - 1
+     - 1
+   * - cycles from transfer to response
+     - 9
+     - 10
+   * - spare against the 12-cycle target
+     - 3
+     - 2
+
+The spare cycles were kept for repeater flops on the crossbar runs. The wire
+estimate under Crossbars shows that a run fits in one cycle, so no such stage
+is planned.
+
+Nothing stalls after T_x, and commands from one port reach every partition
+with the same latency. One port therefore never gets two responses in one
+cycle, and the wait list never gets two park events from one half in one
+cycle. A partition takes one command per cycle, so a command that loses its
+partition's issue slot in T_x to the register port or to the other port waits
+in its port's skid buffer for the next slot. Its response comes one cycle
+later for each cycle it waits, and so do the responses of every later command
+of that port. The order of responses on a port never changes.
+
+Fewer than eight lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``LANES`` below 8, a command of more than ``LANES`` entries is sent to its
+partition as two beats in consecutive cycles. The descriptor is updated on the
+first beat for the whole command, and the second beat only moves the remaining
+entries. Such a command takes two issue slots, both for its port and for its
+partition, and every command of such a build is answered after the two-beat
+latency, so that the latency does not depend on the count. The top merges the
+two partial responses and delays single-beat responses by one cycle.
+
+Partition boundary
+------------------
+
+Every signal between the top and a partition is synchronous to ``clk`` and is
+registered on both sides. The partition registers ``req_*`` and ``rst`` in
+P_in and drives ``rsp_*`` and ``evt_*`` from P_out. The top drives ``req_*``
+from its T_x registers and registers ``rsp_*`` and ``evt_*`` on arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 70
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``
+     - in
+     - core clock
+   * - ``rst``
+     - in
+     - synchronous reset, active high, from the top's core reset
+       controller
+   * - ``req_valid``
+     - in
+     - a command or register access is presented, at most one per cycle
+   * - ``req_src[1:0]``
+     - in
+     - 0 port A, 1 port B, 2 register port
+   * - ``req_op[1:0]``
+     - in
+     - opcode, or for the register port bit 0 = write
+   * - ``req_ring[7:0]``
+     - in
+     - local ring (ring ID bits [9:2])
+   * - ``req_count[3:0]``
+     - in
+     - entry count, or for the register port bits [1:0] = register
+       (0 ``RING_CONFIG``, 1 ``RING_THRESHOLD``, 2 ``RING_STATE``,
+       3 ``RING_WAITER``)
+   * - ``req_thread[7:0]``
+     - in
+     - thread ID
+   * - ``req_tag[1:0]``
+     - in
+     - returned unchanged in ``rsp_tag``
+   * - ``req_error``
+     - in
+     - the top refused the command (wrong half, busy thread); answer
+       ``ERROR`` and change nothing
+   * - ``req_second``
+     - in
+     - second beat of a two-beat command; always 0 at ``LANES`` = 8
+   * - ``req_data[64*LANES-1:0]``
+     - in
+     - entries of this beat, entry i in bits [64i+63:64i], or the register
+       write data in bits [31:0]
+   * - ``req_ready``
+     - out
+     - low during reset, the descriptor clear and BIST (a static level,
+       not flow control)
+   * - ``rsp_valid``
+     - out
+     - response, six cycles after the command was presented
+   * - ``rsp_src[1:0]``, ``rsp_thread[7:0]``, ``rsp_tag[1:0]``
+     - out
+     - copied from the command
+   * - ``rsp_status[2:0]``
+     - out
+     - status code of Interface, Status codes
+   * - ``rsp_second``
+     - out
+     - response to a second beat
+   * - ``rsp_data[64*LANES-1:0]``
+     - out
+     - entries of a get answered ``OK``, or the register read value in bits
+       [31:0]; every other lane and response is 0
+   * - ``evt_park_valid``, ``evt_park_thread[7:0]``
+     - out
+     - a ``GET`` was answered ``PARKED``
+   * - ``evt_park_prev[7:0]``, ``evt_park_prev_valid``
+     - out
+     - the ring's waiter before this park, the link for the wait list
+   * - ``evt_wake_valid``, ``evt_wake_head[7:0]``
+     - out
+     - a ring with a waiter was woken, with the head of its waiter list
+   * - ``bist_run``
+     - in
+     - level; its rise starts a March C- run, its fall stops the engines
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - run finished (held) and any miscompare in the run (sticky)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - scan test mode (clock gate test enable), shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - scan chains, stitched after placement
+
+The top never presents a command while ``req_ready`` is 0. The partition
+itself answers ``ERROR`` for a count of 0 or above 8, opcode 3 and a ring of
+size 0. Events are given in the cycle of the command's response, and one
+command never gives both a park and a wake event. A register access is
+answered with status ``OK``, and a write returns 0 data. While ``bist_run`` is
+high the partition takes no command. When it falls, the partition clears its
+256 descriptors again, with ``req_ready`` low until the clear is done.
+``bist_done`` and ``bist_fail`` are cleared by ``rst`` and by the rise of
+``bist_run``.
+
+Top
+---
+
+Command ports and thread checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T_in registers each port's command. Its two-entry skid buffer takes the
+command that arrives while the registered ready is still high after the port
+has lost an issue slot. T_in also refuses commands that the top alone can
+judge: a thread ID of the other half (bit 7 selects the half, and half A uses
+port A), and a ``GET`` or ``GET_NOWAIT`` from a thread whose busy bit is set.
+It passes them on with ``req_error`` set, so that every command is answered
+at the same latency.
+
+The top keeps one busy bit per thread. A get that is not refused sets it when
+it is transferred. Its own response clears it unless the status is
+``PARKED``, and the wake-up of a parked thread clears it. The top tells the
+response of a refused get apart by the tag it sent with the command, so that
+such a response never clears the bit of the earlier get.
+
+Crossbars
+~~~~~~~~~
+
+Every partition has its own T_x register group in the channel above it. The
+register port has priority at a partition's issue slot, and ports A and B
+alternate when both want the same slot. The order between two commands that
+meet in one cycle is free, as Interface, Rings states.
+
+The response select of each port is spread along the channel, so each port's
+responses form one 512-bit bus at any point. With the two command buses, the
+channel carries four 512-bit buses over the length of the strip.
+
+The longest run from a port register to a T_x register is about 850 um for
+port A (a pin at the east end to the select group above ``u_part0``). Port B's
+wires first cross the partitions on M7, which makes its longest run about
+940 um. Each run was estimated as a flop, a repeated wire with the platform's
+wire resistance and capacitance per layer, the three-way select of T_x and
+the capturing flop, at SS with RVT cells. These are estimates without
+coupling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 34 12 12
+
+   * - Run
+     - Layer
+     - Repeaters
+     - Arrival (ps)
+     - Slack (ps)
+   * - 850 um (port A)
+     - M6
+     - 3 ``BUFx12f``, 212 um apart
+     - 653
+     - 547
+   * - 850 um (port A)
+     - M6
+     - 7 ``BUFx6f``, placed by repair
+     - 689
+     - 510
+   * - 850 um (port A)
+     - M4
+     - 8 ``BUFx6f``, placed by repair
+     - 808
+     - 391
+   * - 940 um (port B)
+     - M6
+     - 7 ``BUFx6f``, placed by repair
+     - 760
+     - 439
+   * - 940 um (port B)
+     - M4
+     - 9 ``BUFx6f``, placed by repair
+     - 870
+     - 330
+
+For the 850 um run on M6 with seven repeaters, the arrival is 111 ps of flop,
+486 ps of repeated wire and 92 ps of select, and the capture takes 11 ps of
+setup and 40 ps of uncertainty. Every run fits in one cycle with at least
+330 ps to spare, so the crossbar needs no pipeline stage of its own. The
+repeaters are not part of the top's planned 16,000 cells. At three per wire
+the 2,048 bus wires need about 6,100 of them, and at seven about 14,300, so
+the repair settings of the top decide much of its final cell count.
+
+Wait list and walkers
+~~~~~~~~~~~~~~~~~~~~~
+
+The wait list has one entry per thread, in two ``fakeregfile_128x64``, one for
+each half, indexed by the thread ID. When a ``GET`` parks, the partition makes
+the thread the ring's waiter and sends a park event with the previous waiter.
+The top writes that link into the thread's entry, so the waiters of a ring form
+a linked list whose head is the ring's waiter. A wake event carries that head,
+and the top sets the head's pending bit.
+
+One walker per half picks a pending thread, reads its entry, sends its
+wake-up, clears its busy and pending bits and sets the pending bit of the
+linked thread. A walk must never read an entry before its park write has
+landed, so a wake event is held one cycle behind any park event from the same
+partition. A walker that reads a link and sends a wake-up in two cycles empties
+a whole half in 128 x 2 = 256 cycles, well inside the 600 cycles that
+Interface, Thresholds and wake-ups allows. Every structure is bounded by the
+256 threads, so no event queue can overflow. The wait-list macros and the
+walkers sit in the west block and take no tracks from the bus channel.
+
+Register port
+~~~~~~~~~~~~~
+
+``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are registered in
+``reg_clk``, in flops reset by the synchronized ``reg_rst_n``. The request
+register crosses into ``clk`` through a two-flop synchronizer. Address and
+data are sampled in ``clk`` once the synchronized request is seen, because the
+requester holds them stable until the acknowledge. The acknowledge crosses
+back through a two-flop synchronizer, and ``reg_rdata`` is a ``reg_clk``
+register loaded when the synchronized acknowledge rises.
+
+A ring register access becomes a register command to the ring's partition
+(``req_src`` = 2) and is ordered with the commands of that partition like a
+third port. The top answers ``BLOCK_ID`` and unused addresses itself. The
+synchronized request is held, with no acknowledge, while the core is in
+reset, while a partition clears its descriptors, while MBIST is loaded and
+while the core is restored after a BIST run.
+
+With the core idle an access takes about 7 ``reg_clk`` cycles of the 12
+allowed. The input register takes 1. The crossing into ``clk`` (up to 3
+``clk`` cycles) and about 11 ``clk`` cycles of issue, partition and
+acknowledge registers take about 17 ns, or 2 cycles. The synchronizer back and
+the read data register take 3, and ``reg_ack`` 1.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - core, all partitions
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - register port, asynchronous to ``clk``
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - TAP, asynchronous to ``clk``
+
+Setup uncertainty is 40 ps and hold uncertainty 8 ps on every clock. The
+three clocks are asynchronous groups. The only paths between them are
+synchronizer inputs, test mode (static while it is used), and data that is
+held stable until a synchronized qualifier has been seen (register address,
+write data and read data, and the BIST fail bits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Mode
+     - Meaning
+     - Set by
+   * - ``func``
+     - normal operation
+     - ``scan_en`` = 0, TAP instruction not ``SCAN`` or ``MBIST``
+   * - ``shift``
+     - scan shift with ``clk`` at 100 MHz
+     - ``scan_en`` = 1, TAP instruction ``SCAN`` (test mode on)
+   * - ``bist``
+     - memory BIST at speed on ``clk``
+     - TAP instruction ``MBIST``, command and register ports closed
+
+``tdi`` and ``tms`` are sampled on the rising edge of ``tck`` and ``tdo``
+changes on the falling edge. The 10 ns output delay of ``tdo`` is therefore
+referenced to the falling edge. Against the rising edge the data launched at
+10 ns would be required by 20 - 10 - 0.04 = 9.96 ns, before it is launched.
+Against the falling edge it is required by 30 - 10 - 0.04 = 19.96 ns, which
+leaves 9.96 ns inside the block.
+
+Resets
+------
+
+Each clock domain has its own reset controller. The logic behind every
+controller uses synchronous reset, because the ASAP7 scan flops have no reset
+pin, so a reset takes effect only while its clock runs. ``reg_rst_n`` and
+``trst_n`` are asserted asynchronously at their synchronizer and released
+through it. ``rst_n`` is synchronized to ``clk`` on both edges, so no
+asynchronous path enters the core, and every output to the clusters changes
+only at a ``clk`` edge.
+
+Core reset
+~~~~~~~~~~
+
+When the synchronized ``rst_n`` is first seen low, the ready registers of both
+command ports clear at the next edge. That is the third rising edge of
+``clk`` after ``rst_n`` falls, or the fourth when the fall comes too close to
+the first edge to be sampled there. The core then drains for a fixed number of
+cycles, in which every command already transferred is answered at its normal
+latency. After the drain the controller asserts ``rst`` to the partitions and
+resets the top's busy bits, pending bits and walkers. Wake-ups not yet
+sent are dropped, parked threads are forgotten, and a BIST run in progress
+stops and reports neither done nor fail.
+
+The drain must cover the last response. At most two commands in each port's
+skid buffer and one register access can wait for the same partition when the
+ready registers clear, and each is answered 7 cycles after it is issued from
+T_x. At ``LANES`` = 8 that is 5 issue cycles and 7 more, 12 cycles, so a drain
+of 16 cycles covers it. At ``LANES`` below 8 the two ports' commands can take
+two beats each, which gives 9 issue cycles and 8 more, 17 cycles, so such a
+build needs a drain of at least 17 cycles.
+
+After ``rst_n`` rises, each partition clears its 256 descriptors, two words
+per cycle over the two register files, in 128 cycles. The command ports open
+once every partition shows ``req_ready``. That takes about 135 cycles (2 for
+the synchronizer, 2 for the reset and ready registers at the boundary, 128
+for the clear, 3 to bring ``req_ready`` back to the port), inside the 200
+cycles that Interface, Resets allows.
+
+Register port and TAP resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_rst_n`` resets only the ``reg_clk`` side of the register port.
+``reg_ack`` falls and requests are ignored until the reset is released. A
+request that had already crossed into ``clk`` is carried out in the core in
+full, so a write is done entirely or not at all.
+
+``trst_n`` puts the TAP into Test-Logic-Reset with ``IDCODE`` loaded and test
+mode off. A BIST run in progress is aborted as described under Memory BIST.
+
+Test
+----
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
+instructions ``IDCODE``, ``SCAN``, ``MBIST`` and ``BYPASS``, coded as
+Interface, Test access port gives. It has no boundary register, because the
+block has no pads. The TAP registers are not on any scan chain, so the
+instruction and test mode hold through a scan test.
+
+Memory BIST
+~~~~~~~~~~~
+
+Every partition runs a March C- test of its 10 macros in parallel, and the top
+tests its two wait-list macros. March C- makes 10 operations on every word
+(one write in the first element, two operations in each of the next four
+elements, one read in the last). An Update-IR that loads ``MBIST`` closes the
+command and register ports, waits until the pipelines, event paths and
+walkers are empty, and raises ``bist_run`` to all engines together.
+
+Loading any other instruction with Update-IR, or a TAP reset, while a run is
+going aborts it. The engines stop, the core is restored, and the ports open
+once the restore is complete and ``MBIST`` is no longer loaded. This keeps the
+engines' ownership of the macros until the functional logic can use them
+again.
+
+After a run or an abort the core is restored to its state after reset. The
+partitions clear their descriptors. The top sends one wake-up to every thread
+whose busy bit is set, because with the pipelines empty at the start these are
+exactly the threads that were parked. It does so without following wait-list
+links, which hold March patterns by then, and then clears the busy and
+pending bits. At one wake-up per cycle and half, the 128 threads of a half
+need 128 cycles, the same as the descriptor clear.
+
+The BIST status is 1 done bit and 5 fail bits (top, ``u_part0`` to
+``u_part3``). Done is raised at least 32 ``clk`` cycles after the last fail bit
+has its final value, and done and fail hold until the next run starts. Done
+crosses into ``tck`` through a two-flop synchronizer. The fail bits are loaded
+into a ``tck`` register when the synchronized done rises, and the done bit of
+the data register is set one ``tck`` cycle later. A capture with done set
+therefore always holds the final fail bits, whatever the ``tck`` frequency.
+Note that separate synchronizers for done and fail would give this only while
+32 ``clk`` cycles (40 ns) exceed one ``tck`` period, that is above 25 MHz.
+
+The worst case from the Update-IR to a done bit seen in ``tck``, and the
+restore after it, is counted in ``clk`` cycles below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``clk`` cycles
+   * - start crosses from ``tck`` (two-flop synchronizer)
+     - 3
+   * - ports close, commands drain, wake-ups already due are sent (bounded by
+       the 600-cycle wake-up limit, 20 with no thread parked)
+     - 600
+   * - March C- on the 256-word banks, 10 x 256
+     - 2,560
+   * - done after the last fail bit
+     - 32
+   * - done crosses to ``tck`` and loads the status (three periods of 16
+       ``clk`` cycles)
+     - 48
+   * - restore, descriptor clear and wake-ups in parallel
+     - 128
+   * - total, counted one after another, against 20,000
+     - 3,371
+
+The register files take 10 x 128 = 1,280 cycles and finish inside the bank
+run. With no thread parked the total is 2,791 cycles. Note that the ten macros
+of a partition must be tested in parallel. One after another they would take
+8 x 2,560 + 2 x 1,280 = 23,040 cycles, above the target.
+
+Scan
+~~~~
+
+Each partition has 8 scan chains and the top has 6. Chain lengths at each
+level are within 2% of each other, and chains are stitched in placement order
+after global placement. Chain i of the four partitions is joined in series,
+from ``u_part0`` to ``u_part3``, into chip chain i (0 to 7). Chains 8 to 13
+run through the top. Scan inputs of a partition are on its west edge and scan
+outputs on its east edge, so a chain passes straight into the next partition.
+The outputs of ``u_part3`` return to the west edge along the channel.
+
+Every partition chain ends in a lockup latch, to avoid hold failures in shift
+between partitions whose clock trees are built separately. The top puts a
+lockup latch wherever its chains pass between ``reg_clk`` and ``clk`` flops.
+Test mode drives the test enable of every clock gate, so gated flops shift.
+
+Floorplan
+---------
+
+Strip
+~~~~~
+
+The block is a strip between the two halves of the thread-cluster array, with
+port A on the north edge and port B on the south edge. Its height follows
+from the partition and the two bands above and below it, and its length from
+the row of partitions and the west block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Size
+   * - south band (port B registers)
+     - 8 um
+   * - partition row
+     - 62 um
+   * - north channel (port A registers, T_x and T_rsp, buses)
+     - 76 um
+   * - height
+     - 8 + 62 + 76 = 146 um
+   * - west block (register port, TAP, top BIST, resets, wait list)
+     - 50 um
+   * - four partitions and three 8 um gaps
+     - 4 x 200 + 3 x 8 = 824 um
+   * - length, with 3 um at each end
+     - 50 + 824 + 6 = 880 um
+   * - aspect
+     - 880 / 146 = 6.0
+
+The partitions sit in a row, all in R0, so one abstract serves all four. The
+west block holds the register port, the TAP, the top BIST, the reset
+controllers, and the wait-list macros with their walkers, next to the west
+pins. Port A's registers stand along the north edge, and the T_x and response
+select groups above each partition. Port B's registers stand in the south
+band, and its wires cross the partitions on M7 at their pin positions. North
+and south pins follow the bit order of their cluster half and spread along the
+whole edge (1,071 pins per edge, one per 0.82 um). Gaps between macros and
+between partitions are at most 10 um.
+
+Channel cut
+~~~~~~~~~~~
+
+The busiest cut across the north channel lies between ``u_part0`` and
+``u_part1``. The wires that cross it are counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Wires
+     - Count
+   * - command A and B (512 data, valid, ring, opcode, count, thread, error)
+     - 2 x 538
+   * - response A and B (512 data, valid, thread, status)
+     - 2 x 524
+   * - register request (valid, write, 10 ring, 2 register, 32 data) and
+       read data (valid, 32 data)
+     - 46 + 33
+   * - events of ``u_part1`` to ``u_part3`` to the wait list
+     - 3 x 27
+   * - BIST run, done and fail, ready, reset, test mode and shift enable
+       for ``u_part1`` to ``u_part3``
+     - 13
+   * - total
+     - 2,297
+
+The channel's horizontal signal layers are M4 (0.048 um pitch) and M6
+(0.064 um), which give 76 / 0.048 + 76 / 0.064 = 1,583 + 1,187 = 2,770 tracks.
+The cut is 83% full before M2, which the sparse logic of the channel leaves
+mostly free. This cut is the first figure to read in the top's first global
+route. Had the wait-list macros stood in the channel, their 33.6 um would have
+blocked M1 to M4 and taken 700 M4 tracks, leaving 2,070 for the 2,297 wires.
+
+Port B's crossing uses 1,071 of the 824 / 0.064 = 12,875 M7 tracks over the
+partitions, 8%, less the M7 power straps.
+
+Partition
+~~~~~~~~~
+
+A partition is 200 by 62 um. Its crossbar edge is the north edge, with 1,102
+pins on M5 and M3, which offer 200 / 0.048 + 200 / 0.036 = 9,722 tracks.
+
+The eight banks (16.72 by 42.0 um each) stand in a row along the south edge in
+mirrored pairs, whose pin edges face a shared 10 um logic channel for the
+BIST multiplexers and hold buffers. The two register files (8.36 by 33.6 um)
+sit in the middle of the row, with the command pipeline and the scoreboard at
+their pin edges. The row is 8 x 16.72 + 2 x 8.36 + 4 x 10 = 190.5 um long,
+and the 20 um band above the banks (62 - 42) holds the rest of the logic.
+
+The rotation is one 8:1 lane select beside each bank for put data and one 8:1
+bank select under each lane's pins for get data. Each lane and each bank
+output is then driven once along the row, so 8 x 64 + 8 x 64 = 1,024 wires
+cross the middle of the partition. They run on M4 and M6 in the 20 um band
+(417 + 312 tracks) and on M6 over the banks (42 / 0.064 = 656), since the
+macros block M1 to M4. That is 1,024 of 1,385 tracks, 74%. Every M6 power
+strap over the bank row takes tracks from this cut, so those straps are kept
+sparse. This cut is the first figure to read in the partition's first global
+route.
+
+Partition area
+~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area (taps, clock tree, scan and repair
+buffers included, fill excluded) over the core area less the macro outlines,
+53% at the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - um²
+   * - outline, 200 x 62
+     - 12,400
+   * - banks, 8 x 16.72 x 42.0
+     - 5,618
+   * - register files, 2 x 8.36 x 33.6
+     - 562
+   * - area for standard cells
+     - 6,220
+   * - cell area at 53%
+     - 3,297
+
+This holds 24,000 cells if you average 0.137 um² per cell. As a check, the 512-bit
+data path is registered in five stages (P_in, P_rd, P_upd, P_adr, P_out),
+2,560 scan flops of 0.365 um² or 933 um², which leaves 0.11 um² for each of the
+other cells, between a NAND2 (0.058 um²) and an AO222 (0.175 um²). The outline
+is resized from the first synthesis to give 53%, and the strip's length
+follows from it. When you resize it, keep the 20 um band, because the
+partition's middle cut depends on it.
+
+Power
+-----
+
+Bumps sit on a 50 um grid over the whole strip, alternating VDD and VSS, and
+feed M9. The top's grid is M9 and M7 vertical and M8 horizontal, joined down
+to the partitions' M6 pins by a grid over each partition. A partition has M1
+and M2 rails and M5 and M6 straps, with M5 over the macros' M4 supply pins.
+
+Static drop must stay within 3% per rail at 1.25 times the peak workload.
+Drop scales with current, so at the workload's own activity the limit is
+3% / 1.25 = 2.4%. The drops of the two levels add on the way from a bump to a
+cell, so the 2.4% is shared. The top takes 1.6% (10.1 mV at 0.63 V), because
+its grid carries the current of every partition, and a partition takes 0.8%
+(5.0 mV).
+
+In the peak workload port A issues to one ring of ``u_part0`` and port B to
+one ring of ``u_part1``, each an 8-entry command every cycle, alternating
+``PUT`` and ``GET``. Each such command touches all eight banks and one
+descriptor register file, so each of the two partitions draws
+9 x 1.5 mW = 13.5 mW in its macros. No get parks, so the wait-list macros are
+idle. The partitions' power is taken from ``u_part0``, which runs at full
+rate. The workload also exercises the descriptor loop with back-to-back
+commands to one ring, and it must report 16 entries per cycle.
+
+Models
+------
+
+The Models page describes the protocol models of the block, what they check,
+what they leave out, and the cases that became tests.
