@@ -384,8 +384,9 @@ below (``reg_addr[15:14]`` = 0, ``reg_addr[13:4]`` = ``r``).
    * - 0x0
      - ``RING_CONFIG``
      - RW
-     - ``[7:0]`` base, ``[24:16]`` size. A write empties the ring (head and
-       count 0), wakes its waiters and limits its threshold as above.
+     - ``[7:0]`` base, ``[24:16]`` size. A size above 256 is stored as 256.
+       A write empties the ring (head and count 0), wakes its waiters and
+       limits its threshold as above.
    * - 0x4
      - ``RING_THRESHOLD``
      - RW
