@@ -444,7 +444,8 @@ least 4 cycles of its clock, with the clock running.
        its descriptors, which takes 128 cycles, and the command ports open
        again within 200 cycles of the rise. A register request is held until
        then. A BIST run in progress is stopped and reports neither done nor
-       fail.
+       fail, and the ports stay closed until the TAP leaves the ``MBIST``
+       instruction.
    * - ``reg_rst_n``
      - ``reg_ack`` falls and ``reg_req`` is ignored until the reset is
        released. A write whose request falls with the reset is either carried

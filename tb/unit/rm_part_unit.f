@@ -3,7 +3,7 @@ rtl/common/rm_sync.v
 rtl/common/rm_ram_256x64.v
 rtl/common/rm_rf_128x64.v
 rtl/common/rm_mbist.v
-rtl/part/rm_gated_register.v
+rtl/common/rm_gated_register.v
 rtl/part/rm_desc_update.v
 rtl/part/rm_desc_store.v
 rtl/part/rm_entry_banks.v
