@@ -45,7 +45,7 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2", "+test=rings", "+test=wake", "+test=reset_core", "+test=reset_reg", "+test=reset_tap", "+test=mbist", "+test=mbist_abort"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rm_ref.sv",

@@ -396,7 +396,9 @@ module olivine_rm #(
         end
     endgenerate
 
-    rm_part #(.LANES(LANES)) u_part0 (
+    // The partitions are hardened blocks and take no parameter. Their own
+    // LANES default must equal this one, so a build of another width changes both.
+    rm_part u_part0 (
         .clk                 (clk),
         .rst                 (core_rst),
         .req_valid           (part_req_valid[0]),
@@ -432,7 +434,7 @@ module olivine_rm #(
         .scan_out            (scan_chain[15:8])
     );
 
-    rm_part #(.LANES(LANES)) u_part1 (
+    rm_part u_part1 (
         .clk                 (clk),
         .rst                 (core_rst),
         .req_valid           (part_req_valid[1]),
@@ -468,7 +470,7 @@ module olivine_rm #(
         .scan_out            (scan_chain[23:16])
     );
 
-    rm_part #(.LANES(LANES)) u_part2 (
+    rm_part u_part2 (
         .clk                 (clk),
         .rst                 (core_rst),
         .req_valid           (part_req_valid[2]),
@@ -504,7 +506,7 @@ module olivine_rm #(
         .scan_out            (scan_chain[31:24])
     );
 
-    rm_part #(.LANES(LANES)) u_part3 (
+    rm_part u_part3 (
         .clk                 (clk),
         .rst                 (core_rst),
         .req_valid           (part_req_valid[3]),

@@ -1,0 +1,46 @@
+# rm_part, functional mode
+
+# Core clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their delays get 10% either way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# Test controls
+# Functional mode: scan shift is off and the clock gates' test enable is low.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: test mode is off, so every clock gate follows its enable.
+set_case_analysis 0 [get_ports test_mode]
+
+# Boundary drive and load
+# Write the partition's timing views without the driving cells, or the clock
+# driver's delay is counted into every arc that the top reads.
+set inputs [get_ports -filter "direction == input" {rst req_* bist_run scan_en test_mode scan_in*}]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 4 $outputs
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Boundary budgets
+# Both sides register every signal at the boundary. A crossbar run of up to
+# 850 um takes about 560 ps with repeaters and the top's register and buffers
+# about 140 ps, so 700 ps of each cycle are outside and 510 ps inside.
+set_input_delay {*}$core -max 700 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 700 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# Scan outputs
+# Each chain ends in a lockup latch that is open while clk is low, so its
+# output moves half a cycle late. Nothing reads scan_out outside shift mode,
+# so only its hold is checked here.
+set_false_path -setup -to [get_ports scan_out*]
