@@ -1,0 +1,44 @@
+# Top olivine_rm
+
+export DESIGN_NAME = olivine_rm
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+
+TOP_DIR  := $(FLOW_ROOT)/olivine_rm
+PART_VIEWS := $(FLOW_ROOT)/../build/pnr/rm_part/views
+
+# Partition views from the placed partition
+export ADDITIONAL_LEFS += $(PART_VIEWS)/rm_part.lef
+export ADDITIONAL_LIBS += $(PART_VIEWS)/rm_part_slow.lib
+
+# Outline
+# A west block of 50 um, four partitions 8 um apart above an 8 um south
+# band, and a 76 um channel along the north side.
+export DIE_AREA  = 0 0 882.000 146.070
+export CORE_AREA = 0.540 0.540 881.442 145.530
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export FOOTPRINT_TCL       = $(TOP_DIR)/pins.tcl
+export PDN_TCL             = $(TOP_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 0.5
+export MACRO_ROWS_HALO_Y   = 0.54
+export MACRO_PLACE_HALO    = 1 1
+export MAX_ROUTING_LAYER   = M7
+export TOP_WEST_BLOCK      = 50.0
+export TOP_SOUTH_BAND      = 8.0
+export TOP_PARTITION_GAP   = 8.0
+
+# TAP registers hold the test mode during the scan test, so they stay plain
+export SCAN_EXCLUDE = u_tap.*
+
+# Pin sides
+export PIN_SIDE_NORTH = cmda_* rspa_* wakea_*
+export PIN_SIDE_SOUTH = cmdb_* rspb_* wakeb_*
+export PIN_SIDE_WEST  = clk rst_n scan_* reg_* tck trst_n tms tdi tdo
+
+# Placement
+export PLACE_DENSITY = 0.50
+
+# Cuts read at global route, in the north channel beside the west block,
+# over each partition and at the east end
+export CUT_LINES = R8_west 55 70.6 146 R8_part1 315 70.6 146 R8_part2 525 70.6 146 R8_east 870 70.6 146

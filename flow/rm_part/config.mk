@@ -1,0 +1,47 @@
+# Partition rm_part
+
+export DESIGN_NAME = rm_part
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+
+PART_DIR := $(FLOW_ROOT)/rm_part
+
+# Outline
+# The width is the south macro row: eight banks and two register files
+# with five pin channels of just under 10 um. The height is the planned
+# 62 um (226 rows of 0.27 um). The variant dense has the 204 rows that
+# give the cells of the first synthesis 53 % of the area beside the
+# macros; its cut across the banks overflows at global route.
+PART_ROWS ?= $(if $(filter dense,$(FLOW_VARIANT)),204,226)
+PART_HEIGHT := $(shell python3 -c 'print(round($(PART_ROWS) * 0.27, 3))')
+export DIE_AREA  := 0 0 201.528 $(shell python3 -c 'print(round($(PART_HEIGHT) + 1.08, 3))')
+export CORE_AREA := 0.540 0.540 200.988 $(shell python3 -c 'print(round($(PART_HEIGHT) + 0.54, 3))')
+
+# Macros, pins and grid
+export MACRO_PLACEMENT_TCL = $(PART_DIR)/macros.tcl
+export FOOTPRINT_TCL       = $(PART_DIR)/pins.tcl
+export PDN_TCL             = $(PART_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 0.5
+export MACRO_ROWS_HALO_Y   = 0.54
+export MACRO_PLACE_HALO    = 1 1
+export MAX_ROUTING_LAYER   = M6
+
+# Pin sides. The north edge takes every other port, in lane order with
+# the command group in the middle.
+export PIN_SIDE_WEST = scan_in* scan_en test_mode rst bist_*
+export PIN_SIDE_EAST = scan_out*
+
+# Channel regions for the banks' selects and test muxes. The ports are
+# buffered in the same step.
+export POST_PDN_TCL      = $(PART_DIR)/regions.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Placement
+# Timing-driven placement is asked for directly, since the flow's own
+# switch first removes every buffer, the port buffers too.
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 0
+export GLOBAL_PLACEMENT_ARGS = -timing_driven
+
+# Global route cuts: the middle, and through the banks beside the register
+# files, as name, x and y span
+export CUT_LINES = R9 100.764 0 70 bank3 79.0 0 70 bank4 122.5 0 70

@@ -1,0 +1,18 @@
+run,level,variant,stage,wns_ps,tns_ps,hold_ps,grt_wns_ps,overflow,hot_pct,drc,cell_area_um2,utilization_pct,cells,flops,cut,cut_nets,cut_tracks,note
+part-1,rm_part,62 um,global route,55.7,0.0,20.2,-352.3,13586,32.2,,2290.2,37.8,17561,2996,bank3,1479,1774,channels soft-blocked by the macro placer
+part-2,rm_part,62 um,global route,68.8,0.0,20.2,-83.2,9688,20.4,,2292.7,37.9,17597,2996,bank3,1444,1774,channels opened
+part-3,rm_part,56 um (53 %),global route,160.2,0.0,20.0,-327.3,35274,37.3,,2303.9,47.4,17790,2996,bank3,1484,1436,outline sized for 53 %
+part-4,rm_part,62 um,global route,35.7,0.0,-5.4,-213.6,,75.0,,2319.6,38.3,,2996,bank3,3480,1774,lane and channel regions; port buffers left outside
+part-5,rm_part,62 um,global route,5.5,0.0,13.1,-667.5,,66.7,,2324.3,38.4,,2996,bank3,3070,1774,lane regions with port buffers
+part-6,rm_part,62 um,global route,-40.1,-1137.2,16.8,-204.0,,55.2,,2314.3,38.2,,2996,bank3,1675,1774,lane regions with every lane cone
+part-7,rm_part,62 um,global route,65.9,0.0,20.1,-166.6,4630,13.5,,2319.5,38.3,,2996,bank3,1373,1774,channel regions only
+part-8,rm_part,56 um (53 %),global route,131.5,0.0,20.1,-177.7,26152,44.1,,2307.2,47.5,,2996,bank3,1296,1436,channel regions at 53 %
+part-9,rm_part,62 um,global route,116.3,0.0,20.0,-29.3,4246,11.4,,2320.7,38.3,17759,2996,bank3,1327,1774,channel regions; RVT port buffers
+part-10,rm_part,62 um,global route,103.0,0.0,20.1,-104.5,4287,10.8,,2310.4,38.18,17555,2996,bank3,1322,1774,"flow as kept: channel regions, RVT port buffers"
+top-1,olivine_rm,synthesis SDC,global route,-766.9,-2044919.4,22.4,-917.6,869,0.2,,8394.5,,77983,6529,R8_part2,2168,4427,scan_en timed at 1.25 ns
+top-2,olivine_rm,functional SDC,global route,-323.8,-32656.8,20.1,-629.4,667,0.3,,8299.5,,76240,6529,R8_part2,2165,4427,response select and far pins
+top-3,olivine_rm,synthesis SDC,global route,-1029.2,-2802550.6,20.4,-1282.8,362,0.2,,8360.4,,77345,6529,R8_part1,2584,4427,port fields moved to the middle of the edges
+top-4,olivine_rm,functional SDC,global route,-273.7,-18355.2,22.6,-496.7,662,0.2,,8407.1,,77275,6529,R8_part1,2419,4427,port fields moved to the middle of the edges
+top-5,olivine_rm,functional SDC,global route,-1781.0,-986003.6,20.2,-2213.1,,1.2,,9371.8,,91138,6529,R8_part2,2448,4427,regions for port B and the issue stages
+top-6,olivine_rm,functional SDC,global route,-238.6,-12070.0,22.2,-499.8,356,0.2,,8456.1,10.97,78040,6529,R8_part1,2475,4427,"flow as kept, functional SDC"
+top-7,olivine_rm,synthesis SDC,global route,-647.9,-923135.5,20.7,-875.5,523,0.3,,8399.2,10.89,77680,6529,R8_part1,2514,4427,"flow as kept, synthesis SDC"
