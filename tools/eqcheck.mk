@@ -5,6 +5,7 @@
 
 EQ_DIR ?= build/eqcheck
 EQ_WALL_S ?= 3600
+EQ_CONSTANTS ?=
 
 rm_part_CLOCKS := clk
 olivine_rm_CLOCKS := clk reg_clk tck
@@ -25,7 +26,7 @@ eqcheck-$(1): $(SYNTH_DIR)/$(1)/$(1).v
 	gatesyn ref --top $(1) $$(addprefix --lib ,$$(EQ_LIBS)) $$(addprefix --blackbox ,$$($(1)_BLACKBOXES)) \
 	  $$(addprefix -G ,$$($(1)_PARAMS)) --findings $(EQ_DIR)/$(1)/findings.txt \
 	  -o $(EQ_DIR)/$(1)/inputs/reference.v $$($(1)_FILES)
-	tools/eqcheck_job.sh $(1) "$$($(1)_CLOCKS)" $(EQ_WALL_S) $$(EQ_LIBS) > $(EQ_DIR)/$(1)/job.yaml
+	EQ_CONSTANTS="$$(EQ_CONSTANTS)" tools/eqcheck_job.sh $(1) "$$($(1)_CLOCKS)" $(EQ_WALL_S) $$(EQ_LIBS) > $(EQ_DIR)/$(1)/job.yaml
 	cd $$$$(realpath $(EQ_DIR)/$(1)) && eqcheck --config job.yaml
 	@echo "equivalence of $(1): pass"
 endef

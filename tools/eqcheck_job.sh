@@ -35,6 +35,10 @@ if [ $# -gt 1 ]; then
     # Several clocks: the pulse guard is off, and crossings stay unchecked here.
     echo "control_rule: off"
 fi
+if [ -n "${EQ_CONSTANTS:-}" ]; then
+    # A layout netlist has scan flops: compare it in functional mode.
+    echo "constants: {$EQ_CONSTANTS}"
+fi
 echo "hints: ['inputs/stages']"
 echo "threads: 4"
 echo "budget_wall_s: $wall"
