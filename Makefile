@@ -16,6 +16,32 @@ help:
 
 include tools/synth.mk
 include tools/eqcheck.mk
+include tools/unit.mk
 -include tools/sim.mk
 -include tools/pnr.mk
 -include model/model.mk
+-include tools/ci.mk
+
+# CI steps
+CI_OUT ?= build/ci
+CI_BENCH_CHECKS ?= lock,design,bench
+RM_PART_PLACED_DEF = build/pnr/rm_part/results/asap7/rm_part/base/3_place.def
+
+.PHONY: ci ci-bench ci-place ci-check ci-early-rm_part ci-early-olivine_rm
+ci-bench:
+	signoff run signoff/olivine_rm.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench
+
+ci-place: pnr-rm_part-place
+	$(MAKE) --no-print-directory -o pnr-rm_part-place ci-placed-checks
+
+ci-check:
+	python3 scripts/check_floorplan.py rm_part --def $(RM_PART_PLACED_DEF) --config flow/rm_part/config.mk
+
+ci-early-rm_part:
+	signoff run signoff/rm_part.toml --early $(RM_PART_PLACED_DEF) --out $(CI_OUT)/early_rm_part
+
+ci-early-olivine_rm: synth-olivine_rm
+	signoff run signoff/olivine_rm.toml --early build/synth/olivine_rm/olivine_rm.v --out $(CI_OUT)/early_olivine_rm
+
+ci:
+	.ci/run
