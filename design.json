@@ -40,6 +40,7 @@
     "top": "olivine_rm_tb",
     "files": [
       "model/rm_ref.sv",
+      "tb/rm_env.sv",
       "tb/olivine_rm_tb.sv"
     ],
     "inc": [],

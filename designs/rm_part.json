@@ -34,6 +34,7 @@
       "rtl/top/rm_wait_list.v",
       "rtl/top/olivine_rm.v",
       "model/rm_ref.sv",
+      "tb/rm_env.sv",
       "tb/olivine_rm_tb.sv"
     ],
     "inc": [],
