@@ -24,7 +24,7 @@ include tools/unit.mk
 
 # CI steps
 CI_OUT ?= build/ci
-CI_BENCH_CHECKS ?= lock,design,bench
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
 RM_PART_PLACED_DEF = build/pnr/rm_part/results/asap7/rm_part/base/3_place.def
 
 .PHONY: ci ci-bench ci-place ci-check ci-early-rm_part ci-early-olivine_rm
