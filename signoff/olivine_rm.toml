@@ -59,9 +59,9 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "rm_part"
-lef = "build/pnr/rm_part/results/asap7/rm_part/base/rm_part.lef"
+lef = "build/pnr/rm_part/views/rm_part.lef"
 gds = "build/pnr/rm_part/results/asap7/rm_part/base/6_final.gds"
-lib = { slow = "build/pnr/rm_part/results/asap7/rm_part/base/rm_part_slow.lib", fast = "build/pnr/rm_part/results/asap7/rm_part/base/rm_part_fast.lib" }
+lib = { slow = "build/pnr/rm_part/views/rm_part_slow.lib", fast = "build/pnr/rm_part/views/rm_part_fast.lib" }
 
 # Crossings
 [[crossing]]
