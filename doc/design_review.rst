@@ -28,9 +28,10 @@ record under ``runs/``.
        under test.
      - The synchronized register request is held, without acknowledge, until
        every partition's clear is done and MBIST is off.
-     - ``test=rst_core``, ``test=rst_reg``, ``test=rst_tap``, ``test=mbist``
-       (write and read-back in the first cycle after each reset and after a
-       BIST run)
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_tap``,
+       ``test=mbist``, ``test=mbist_abort`` (write and read-back in the first
+       cycle after each reset, after a BIST run, after an aborted run and
+       after ``rst_n`` during a run)
    * - R2
      - high
      - At ``LANES`` = 4, a ``GET`` of 8 to one partition and a ``GET`` of 1
@@ -62,7 +63,9 @@ record under ``runs/``.
        and walkers empty. After the run or an abort the core is restored as
        after reset, and every thread that was parked gets one wake-up.
      - ``test=mbist`` (traffic and a parked thread before, the wake-up and
-       traffic after), ``test=mbist_abort`` (``trst_n`` during the run)
+       traffic after), ``test=mbist_abort`` (a run aborted by another
+       instruction, and ``rst_n`` during a run), ``test=reset_tap``
+       (``trst_n`` during the run)
    * - R5
      - medium
      - ``rst_n`` falls between two edges while a command is offered and ready
@@ -71,7 +74,7 @@ record under ``runs/``.
      - First fixed by gating ready with the raw reset. That fix was replaced
        by the one for S1, in which every command transferred before ready
        falls drains and is answered.
-     - ``test=rst_core`` (``rst_n`` between edges with commands on both
+     - ``test=reset_core`` (``rst_n`` between edges with commands on both
        ports, no accepted command lost)
    * - R6
      - medium
@@ -80,13 +83,15 @@ record under ``runs/``.
        never reached and the thread never woken.
      - The stored threshold is at most ``8 x size - 7``, so an 8-entry
        ``PUT`` always fits below it.
-     - ``test=rings`` (thresholds at and above the limit)
+     - ``test=wake`` (writes at and above the limit on rings of 1 to 3
+       blocks, and an 8-entry ``PUT`` at every count below the threshold),
+       ``test=rings`` (the limit of 256 blocks)
    * - R7
      - medium
      - A ring holds 8 entries with threshold 16 and a parked ``GET`` of 4.
        Software lowers the threshold to 4, but no event wakes the thread.
      - A threshold write runs the wake test against the current count.
-     - ``test=rings``
+     - ``test=wake``
    * - R8
      - medium
      - With the wait-list macros in the bus channel, M1 to M4 are blocked
@@ -124,7 +129,7 @@ record under ``runs/``.
      - ``rst_n`` is synchronized on both edges and ready is a plain register
        cleared at a ``clk`` edge. Commands already transferred drain and are
        answered before the core is reset.
-     - ``test=rst_core``
+     - ``test=reset_core``
    * - S2
      - medium
      - The limit ``8 x size - 7`` is undefined while size is 0 or changes.
@@ -133,8 +138,9 @@ record under ``runs/``.
      - The limit is applied only with a nonzero size, computed without wrap.
        A base and size write with a nonzero size lowers a larger threshold,
        and one with size 0 keeps it.
-     - ``test=rings`` (threshold writes at size 0, and size changes with a
-       threshold above the new limit)
+     - ``test=wake`` (threshold writes at size 0, size changes with a
+       threshold above the new limit, and a ring moved from 16 blocks through
+       size 0 to 2 blocks at a new base with a parked ``GET``)
    * - S3
      - high
      - Loading another TAP instruction during MBIST could reopen the ports
@@ -142,7 +148,8 @@ record under ``runs/``.
      - Any Update-IR that loads another instruction, and a TAP reset, abort
        the run. The ports open only after the restore and with MBIST no
        longer loaded.
-     - ``test=mbist_abort``
+     - ``test=mbist_abort`` (another instruction), ``test=reset_tap``
+       (``trst_n``)
    * - S4
      - high
      - Done and fail crossed to ``tck`` through separate synchronizers, so a

@@ -265,6 +265,13 @@ latency. After the issue slot nothing stalls. Responses on one port therefore
 come in the order of the commands, and one port never has two responses in one
 cycle.
 
+In a build with fewer than 8 lanes, a command of more than ``LANES`` entries
+moves in two beats and takes two consecutive cycles of its partition's issue
+slot. Its port's ready output is low for one cycle after it is transferred, so
+the port's next command is transferred at least two cycles later, and a command
+of another source that reaches the same partition in the second cycle waits one
+cycle more.
+
 Rings
 -----
 

@@ -281,7 +281,8 @@ Testbench cases
 ---------------
 
 Each counterexample gives a directed case at full size. Rings 4 and 8 are
-local rings 1 and 2 of partition 0.
+local rings 1 and 2 of partition 0. The forward case runs in ``test=rings``
+and the others in ``test=wake``.
 
 .. list-table::
    :header-rows: 1

@@ -327,7 +327,7 @@ package rm_ref;
           REG_CONFIG: begin
             if (!write) return {7'b0, size[r], 8'b0, base[r]};
             base[r] = wdata[7:0];
-            size[r] = wdata[24:16];
+            size[r] = (wdata[24:16] > 9'd256) ? 9'd256 : wdata[24:16];
             head[r] = '0;
             count[r] = '0;
             if (waiting[r] != 0) wake(r, limit_cycle);

@@ -157,6 +157,7 @@ module olivine_rm_tb;
   longint       last_response [256];
   bit           parked [256];
   int           wakes_seen [256];
+  longint       wake_cycle [256];
   int           status_count [8];
 
   // Rings used by the generators
@@ -343,6 +344,7 @@ module olivine_rm_tb;
       parked[thread] = 0;
     end
     wakes_seen[thread]++;
+    wake_cycle[thread] = k;
     env.sb.wake_seen(thread, k);
     if (reflex_on && inflight[thread] == 0) begin
       rm_command c = env.make(port, reflex_ring, OP_GET, 1, thread);
@@ -561,7 +563,8 @@ module olivine_rm_tb;
     ready_a = cmda_ready;
     ready_b = cmdb_ready;
 
-    // Core reset: ports close within three edges, responses drain
+    // Core reset: ports close within three edges, responses drain. After a
+    // reset during BIST they stay closed until MBIST is left.
     if (reset_stage == 1) begin
       if ((ready_a || ready_b) && k - 1 - reset_fall_cycle >= 3)
         fail("command ports still ready three edges after rst_n fell");
@@ -570,8 +573,11 @@ module olivine_rm_tb;
     if (reset_stage >= 2 && (ready_a || ready_b)) begin
       if (!(ready_a && ready_b)) fail("command ports opened in different cycles after reset");
       if (rst_n !== 1'b1) fail("command ports opened while rst_n is low");
-      else if (k - 1 - reset_rise_cycle > 200) fail($sformatf("ports opened %0d cycles after rst_n rose", k - 1 - reset_rise_cycle));
       else if (k - 1 - reset_rise_cycle < 128) fail($sformatf("ports opened %0d cycles after rst_n rose, before the clear", k - 1 - reset_rise_cycle));
+      else if (bist_stage != 0 && ir_loaded == IR_MBIST) fail("command ports opened after the reset while MBIST is loaded");
+      else if (bist_stage == 0 && k - 1 - reset_rise_cycle > 200) fail($sformatf("ports opened %0d cycles after rst_n rose", k - 1 - reset_rise_cycle));
+      if (bist_stage != 0) $display("cycle %0d: ports open %0d cycles after MBIST was left", k, k - 1 - env.update_ir_cycle);
+      bist_stage = 0;
       for (int p = 0; p < 2; p++) begin
         if (pending[p].size() > 0) fail("command left without a response across the reset");
       end
@@ -672,6 +678,17 @@ module olivine_rm_tb;
   function automatic void offer(rm_command c);
     outstanding[c.ring]++;
     offers[c.port].push_back(c);
+  endfunction
+
+  // Queue a cycle without a command
+  function automatic void idle_slot(int port);
+    offers[port].push_back(null);
+  endfunction
+
+  // Spacing of two transfers of a directed sequence
+  function automatic void check_gap(rm_command first, rm_command second, int cycles, string what);
+    if (second.xfer - first.xfer != cycles)
+      fail($sformatf("%s: transfers %0d cycles apart, expected %0d", what, second.xfer - first.xfer, cycles));
   endfunction
 
   // One access, four phases
@@ -958,6 +975,7 @@ module olivine_rm_tb;
       last_response[t] = -1;
       parked[t] = 0;
       wakes_seen[t] = 0;
+      wake_cycle[t] = -1;
     end
     foreach (outstanding[r]) begin
       outstanding[r] = 0;
@@ -1435,6 +1453,11 @@ module olivine_rm_tb;
     reg_write(env.ring_reg(40, REG_WAITER), 32'hffff_ffff);
     reg_expect(env.ring_reg(40, REG_STATE), {4'b0, 12'd8, 16'd0}, "RING_STATE after a write");
     reg_expect(env.ring_reg(40, REG_WAITER), 0, "RING_WAITER after a write");
+
+    $display("forward from two commands back");
+    forward_two_back();
+    $display("RING_CONFIG size above 256");
+    size_above_limit();
   endtask
 
   // Thresholds, parking, wake-ups and refused commands
@@ -1575,6 +1598,15 @@ module olivine_rm_tb;
     reflex_on = 0;
     wait_quiet();
     if (reflex_count == 0) fail("no GET issued in the cycle of its wake-up");
+
+    $display("wake-up right after the park");
+    wake_after_park();
+    $display("busy bit of the parking GET");
+    busy_owner();
+    $display("an 8-entry PUT fits below the threshold");
+    threshold_fit();
+    $display("threshold across a move through size 0");
+    threshold_moves();
   endtask
 
   // GET, PUT and a second GET of one thread, back to back
@@ -1812,24 +1844,31 @@ module olivine_rm_tb;
     tap_idcode("after BIST");
   endtask
 
+  // Runs ended by another instruction, by done, and by a core reset
   task automatic test_mbist_abort();
     rm_command first [2];
-    build_ring_pool(4, 16);
-    park_threads();
-    enter_bist(dead_rings[0], first);
-    tap_idle(60);
-    if (cmda_ready || cmdb_ready) fail("command ports open in mid-run");
-    tap_ir(IR_IDCODE);
-    after_bist(dead_rings[0], first);
-
-    $display("a full run after the abort");
-    build_ring_pool(4, 16);
-    park_threads();
-    enter_bist(dead_rings[1], first);
-    bist_wait_done();
-    $display("FIGURE bist_cycles %0d", bist_cycles);
-    tap_ir(IR_BYPASS);
-    after_bist(dead_rings[1], first);
+    for (int run = 0; run < 3; run++) begin
+      int hold_ring;
+      if (run == 1) $display("a full run after the abort");
+      if (run == 2) $display("core reset during a BIST run");
+      build_ring_pool(4, 16);
+      park_threads();
+      hold_ring = dead_rings[run % 2];
+      enter_bist(hold_ring, first);
+      case (run)
+        0: begin
+          tap_idle(60);
+          if (cmda_ready || cmdb_ready) fail("command ports open in mid-run");
+        end
+        1: begin
+          bist_wait_done();
+          $display("FIGURE bist_cycles %0d", bist_cycles);
+        end
+        default: core_reset_in_bist();
+      endcase
+      tap_ir(run == 1 ? IR_BYPASS : IR_IDCODE);
+      after_bist(hold_ring, first);
+    end
   endtask
 
   // TAP reset in mid-traffic, then during a BIST run
@@ -1882,6 +1921,248 @@ module olivine_rm_tb;
     note_ir(IR_IDCODE);
     after_bist(dead_rings[0], first);
     tap_idcode("after the aborted run");
+  endtask
+
+  // Two threads park on an empty ring just before the PUT that wakes it
+  task automatic wake_after_park();
+    rm_command first;
+    rm_command second;
+    rm_command put;
+    config_ring(4, 0, 2, 1);
+    for (int variant = 0; variant < 6; variant++) begin
+      int delay = variant % 3;
+      int port = variant / 3;
+      int other = port ? 128 : 1;
+      int earlier [2];
+      earlier[0] = wakes_seen[0];
+      earlier[1] = wakes_seen[other];
+      first = env.make(0, 4, OP_GET, 1, 0);
+      second = env.make(port, 4, OP_GET, 1, other);
+      put = env.make(0, 4, OP_PUT, 1, 2);
+      offer(first);
+      if (port) begin
+        idle_slot(0);
+        idle_slot(1);
+      end
+      offer(second);
+      repeat (delay) idle_slot(0);
+      offer(put);
+      wait_quiet();
+      check_gap(first, second, 1, "GET of the second thread");
+      check_gap(first, put, 2 + delay, "PUT after the parking GETs");
+      env.check_status(first, ST_PARKED);
+      env.check_status(second, ST_PARKED);
+      env.check_status(put, ST_OK);
+      foreach (earlier[i]) wait_wake(i ? other : 0, 600);
+      clocks(40);
+      foreach (earlier[i]) begin
+        int t = i ? other : 0;
+        if (wakes_seen[t] != earlier[i] + 1)
+          fail($sformatf("thread 0x%02h woken %0d times after parking just before a PUT", t, wakes_seen[t] - earlier[i]));
+        else if (wake_cycle[t] - put.xfer > 600)
+          fail($sformatf("thread 0x%02h woken %0d cycles after the PUT", t, wake_cycle[t] - put.xfer));
+      end
+      exec(0, 4, OP_GET, 1, 0, ST_OK);
+    end
+  endtask
+
+  // The busy bit belongs to the GET that set it: another command's response must not clear it
+  task automatic busy_owner();
+    int gaps [5] = '{0, 7, 8, 9, 12};
+    rm_command first;
+    rm_command middle;
+    rm_command third;
+    config_ring(8, 10, 2, 1);
+    for (int variant = 0; variant < 10; variant++) begin
+      int gap = gaps[variant % 5];
+      bit second_get = variant >= 5;
+      int earlier = wakes_seen[0];
+      first = env.make(0, 4, OP_GET, 1, 0);
+      middle = second_get ? env.make(0, 4, OP_GET, 1, 0) : env.make(0, 8, OP_PUT, 1, 0);
+      third = env.make(0, 4, OP_GET, 1, 0);
+      offer(first);
+      offer(middle);
+      repeat (gap) idle_slot(0);
+      offer(third);
+      wait_quiet();
+      check_gap(first, middle, 1, "command after the parking GET");
+      check_gap(middle, third, 1 + gap, "GET of a parked thread");
+      env.check_status(first, ST_PARKED);
+      env.check_status(middle, second_get ? ST_ERROR : ST_OK);
+      env.check_status(third, ST_ERROR);
+      if (!parked[0]) fail("thread 0x00 no longer parked after a refused GET");
+      exec(0, 4, OP_PUT, 1, (variant % 2) ? 0 : 3, ST_OK);
+      wait_wake(0, 600);
+      clocks(40);
+      if (wakes_seen[0] != earlier + 1) fail($sformatf("thread 0x00 woken %0d times", wakes_seen[0] - earlier));
+      exec(0, 4, OP_GET, 1, 0, ST_OK);
+    end
+    for (int i = 0; i < 5; i++) exec(0, 8, OP_GET_NOWAIT, 1, 4, ST_OK);
+  endtask
+
+  // Below the threshold an 8-entry PUT always fits
+  task automatic threshold_fit();
+    int written [3] = '{8, 16, 4095};
+    bit [31:0] threshold;
+    for (int blocks = 1; blocks <= 3; blocks++) begin
+      int count = 0;
+      config_ring(4, 0, blocks, written[blocks - 1]);
+      reg_read(env.ring_reg(4, REG_THRESHOLD), threshold);
+      env.reg_check(env.ring_reg(4, REG_THRESHOLD), threshold, 8 * blocks - 7,
+                    $sformatf("threshold %0d on %0d blocks", written[blocks - 1], blocks));
+      do begin
+        if (count < threshold) begin
+          exec(1, 4, OP_PUT, 8, 140, ST_OK);
+          exec(1, 4, OP_GET_NOWAIT, 8, 141, ST_OK);
+        end
+        exec(1, 4, OP_PUT, 1, 140, ST_OK);
+        count++;
+      end while (count < threshold);
+    end
+  endtask
+
+  // A ring moved through size 0 keeps its threshold and its waiters are woken
+  task automatic threshold_moves();
+    localparam int WRITE = 0;
+    localparam int READ = 1;
+    localparam int COMMAND = 2;
+    localparam int WOKEN = 3;
+    localparam int STILL = 4;
+    int waiters [2] = '{30, 160};
+    int earlier [2];
+    int steps [25][6];
+    int wide = (16 << 16) | 100;
+    int closed = 100;
+    int moved_closed = 120;
+    int moved = (2 << 16) | 120;
+
+    // Steps: register offset and value, or port, opcode, count, thread and status
+    steps = '{'{WRITE, REG_CONFIG, wide, 0, 0, 0},
+              '{WRITE, REG_THRESHOLD, 100, 0, 0, 0},
+              '{READ, REG_THRESHOLD, 100, 0, 0, 0},
+              '{COMMAND, 0, OP_GET, 1, 30, ST_PARKED},
+              '{COMMAND, 1, OP_GET, 4, 160, ST_PARKED},
+              '{WRITE, REG_CONFIG, closed, 0, 0, 0},
+              '{WOKEN, 0, 0, 0, 0, 0},
+              '{READ, REG_THRESHOLD, 100, 0, 0, 0},
+              '{COMMAND, 0, OP_GET, 1, 30, ST_ERROR},
+              '{WRITE, REG_CONFIG, moved_closed, 0, 0, 0},
+              '{WRITE, REG_THRESHOLD, 4000, 0, 0, 0},
+              '{READ, REG_THRESHOLD, 4000, 0, 0, 0},
+              '{WRITE, REG_THRESHOLD, 100, 0, 0, 0},
+              '{WRITE, REG_CONFIG, moved, 0, 0, 0},
+              '{READ, REG_CONFIG, moved, 0, 0, 0},
+              '{READ, REG_THRESHOLD, 9, 0, 0, 0},
+              '{COMMAND, 0, OP_GET, 1, 30, ST_PARKED},
+              '{COMMAND, 1, OP_GET, 8, 160, ST_PARKED},
+              '{COMMAND, 0, OP_PUT, 8, 31, ST_OK},
+              '{STILL, 0, 0, 0, 0, 0},
+              '{COMMAND, 0, OP_PUT, 1, 31, ST_OK},
+              '{WOKEN, 0, 0, 0, 0, 0},
+              '{COMMAND, 1, OP_GET, 8, 160, ST_OK},
+              '{COMMAND, 0, OP_GET, 1, 30, ST_OK},
+              '{STILL, 0, 0, 0, 0, 0}};
+    foreach (waiters[i]) earlier[i] = wakes_seen[waiters[i]];
+    foreach (steps[i]) begin
+      case (steps[i][0])
+        WRITE: reg_write(env.ring_reg(26, steps[i][1]), 32'(steps[i][2]));
+        READ: reg_expect(env.ring_reg(26, steps[i][1]), 32'(steps[i][2]), $sformatf("step %0d of the move", i));
+        COMMAND: exec(steps[i][1], 26, steps[i][2], steps[i][3], steps[i][4], steps[i][5]);
+        WOKEN: foreach (waiters[t]) wait_wake(waiters[t], 600);
+        default: begin
+          clocks(100);
+          foreach (waiters[t]) begin
+            if (i < 20 && !parked[waiters[t]]) fail($sformatf("thread 0x%02h woken at count 8 of threshold 9", waiters[t]));
+            if (i > 20 && wakes_seen[waiters[t]] != earlier[t] + 2)
+              fail($sformatf("thread 0x%02h woken %0d times, expected 2", waiters[t], wakes_seen[waiters[t]] - earlier[t]));
+          end
+        end
+      endcase
+    end
+  endtask
+
+  // GET_NOWAIT two cycles after the PUT to its ring, with another ring, a bubble or another partition between
+  task automatic forward_two_back();
+    int first_ring [8] = '{4, 4, 4, 4, 8, 8, 12, 4};
+    int middle_ring [8] = '{8, 12, -1, 17, 12, 16, 8, 8};
+    rm_command put;
+    rm_command middle;
+    rm_command get;
+    int rings [5] = '{4, 8, 12, 16, 17};
+    foreach (rings[i]) config_ring(rings[i], 200 + 2 * i, 2, 9);
+    for (int variant = 0; variant < 16; variant++) begin
+      int first = first_ring[variant % 8];
+      int other = middle_ring[variant % 8];
+      int port = (variant % 8 == 7) ? 1 : 0;
+      int op = (variant < 8) ? OP_PUT : OP_GET_NOWAIT;
+      put = env.make(0, first, OP_PUT, 1, 4);
+      get = env.make(0, first, OP_GET_NOWAIT, 1, 6);
+      offer(put);
+      if (other < 0) begin
+        idle_slot(0);
+      end else begin
+        if (port) begin
+          idle_slot(0);
+          idle_slot(1);
+        end
+        middle = env.make(port, other, op, 1, port ? 133 : 5);
+        offer(middle);
+      end
+      offer(get);
+      wait_quiet();
+      check_gap(put, get, 2, "GET_NOWAIT after its PUT");
+      if (other >= 0) check_gap(put, middle, 1, "command between PUT and GET_NOWAIT");
+      env.check_status(put, ST_OK);
+      env.check_status(get, ST_OK);
+      if (other >= 0 && op == OP_PUT) exec(0, other, OP_GET_NOWAIT, 1, 7, ST_OK);
+    end
+  endtask
+
+  // RING_CONFIG sizes above 256 are stored as 256
+  task automatic size_above_limit();
+    int writes [3][3] = '{'{REG_CONFIG, (300 << 16) | 5, (256 << 16) | 5},
+                          '{REG_CONFIG, (511 << 16) | 5, (256 << 16) | 5},
+                          '{REG_THRESHOLD, 4095, 2041}};
+    foreach (writes[i]) begin
+      reg_write(env.ring_reg(3, writes[i][0]), 32'(writes[i][1]));
+      reg_expect(env.ring_reg(3, writes[i][0]), 32'(writes[i][2]), $sformatf("register 0x%01h written with 0x%08h", writes[i][0], writes[i][1]));
+    end
+
+    // Fill all 2,048 entries, then take them back
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int i = 0; i < 256; i++) offer(env.make(1, 3, phase ? OP_GET_NOWAIT : OP_PUT, 8, phase ? 201 + i % 32 : 200));
+      wait_quiet();
+      exec(1, 3, phase ? OP_GET_NOWAIT : OP_PUT, 1, 200, phase ? ST_EMPTY : ST_FULL);
+    end
+  endtask
+
+  // Core reset in the middle of a BIST run: no done, no fail, ports closed while MBIST is loaded
+  task automatic core_reset_in_bist();
+    bit [63:0] value;
+    for (int waited = 0; waited < 2000 && bist_stage < 3; waited++) @(negedge clk);
+    for (int poll = 0; cyc - bist_load_cycle < 25000; poll++) begin
+      tap_idle(poll == 0 ? 20 : 200);
+      tap_dr(6, 64'h0, value);
+      if (value[5:0] != 0) fail($sformatf("BIST status 0b%06b %0s the core reset", value[5:0], poll == 0 ? "before" : "after"));
+      if (cmda_ready || cmdb_ready) fail("command ports open while MBIST is loaded");
+
+      // Drop rst_n between edges while the engines run
+      if (poll == 0) begin
+        @(negedge clk);
+        #0.3;
+        rst_n = 1'b0;
+        reset_fall_cycle = cyc;
+        reset_stage = 1;
+        env.sb.core_reset_start();
+        $display("cycle %0d: rst_n falls during BIST", cyc);
+        clocks(12);
+        #0.4;
+        rst_n = 1'b1;
+        reset_rise_cycle = cyc;
+        $display("cycle %0d: rst_n rises", cyc);
+      end
+    end
+    if (held_write_done) fail("register write acknowledged while MBIST is loaded");
   endtask
 
   task automatic run_test(string name);

@@ -109,6 +109,8 @@ module rm_ref_selftest;
     check(s.threshold[12] == 9, "size 2 limits the threshold to 9");
     void'(s.register(1, 16'(16 * 16 + REG_THRESHOLD), 3000, 8, 0));
     check(s.threshold[16] == 3000, "threshold before size");
+    void'(s.register(1, 16'(16 * 1000), config_value(5, 300), 8, 0));
+    check(s.register(0, 16'(16 * 1000), 0, 8, 0) == config_value(5, 256), "size above 256 stored as 256");
 
     $display("lowering a threshold wakes");
     void'(s.register(1, 16'(16 * 16), config_value(40, 4), 8, 0));
