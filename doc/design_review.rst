@@ -99,8 +99,9 @@ record under ``runs/``.
        2,300 wires.
      - The wait-list macros and walkers move to the west block, and every
        channel wire is counted.
-     - the top's first global route record in ``runs/`` (overflow and track
-       use at the busiest channel cut)
+     - ``runs/olivine_rm_first_placement.rst``: at the cut over
+       ``u_part1``, 2,475 nets on 4,427 tracks of M2, M4 and M6 (57 %),
+       overflow 356 tracks on 0.2 % of the die (run top-6)
    * - R9
      - medium
      - A three-level rotation puts about 1,790 wires across the middle of a
@@ -108,8 +109,9 @@ record under ``runs/``.
      - One 8:1 select beside each bank for put data and one under each lane
        for get data, so 1,024 wires cross the middle, and sparse M6 straps
        over the banks.
-     - the partition's first global route record in ``runs/`` (overflow and
-       track use at its middle cut)
+     - ``runs/rm_part_channels.rst`` and ``runs/rm_part_outline.rst``: at
+       the cut through bank 3, 1,322 nets on 1,774 tracks (75 %) in the
+       62 um outline (run part-10); the 56 um outline overflows there
    * - R10
      - medium
      - ``tdo`` changes on the falling edge of ``tck``. With its 10 ns output
