@@ -17,6 +17,11 @@ PNR_VARIANT_olivine_rm ?= base
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/$(PNR_VARIANT_$(1))
 PNR_PART_VIEWS = $(call pnr_work,rm_part)/views
 
+# Settings, hooks and views that restart a level by their content (see the
+# floorplan rule). The flow is told that they are old, or it would restart
+# its steps whenever one of them is written again.
+pnr_followed = $(sort $(wildcard $(PNR_ROOT)/flow/$(1)/*)) $(PNR_FLOORPLAN_HOOKS) $(PNR_VIEWS_$(1))
+
 # The flow's own synthesis step is skipped: its two outputs are copied in
 # and named to make as up to date.
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -29,12 +34,17 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES=$(abspath $(PNR_NETLIST_$(1))) \
   SDC_FILE=$(abspath $(PNR_SDC_$(1))) \
   -o $(call pnr_results,$(1))/1_2_yosys.v \
-  -o $(call pnr_results,$(1))/1_2_yosys.sdc
+  -o $(call pnr_results,$(1))/1_2_yosys.sdc \
+  $(addprefix -o ,$(call pnr_followed,$(1)))
 
 pnr_def = ODB_FILE=$(call pnr_results,$(1))/$(2).odb DEF_FILE=$(call pnr_results,$(1))/$(2).def \
   $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(FLOW_HOME)/scripts/write_def.tcl
 
 PNR_FLOORPLAN_HOOKS = $(addprefix $(PNR_ROOT)/flow/common/,asap7.mk scan_swap.tcl tapcell.tcl open_channels.tcl pin_spread.tcl)
+
+# The partition's abstract and slow view feed the top
+PNR_VIEWS_rm_part    :=
+PNR_VIEWS_olivine_rm  = $(PNR_PART_VIEWS)/rm_part.lef $(PNR_PART_VIEWS)/rm_part_slow.lib
 
 define pnr_level
 .PHONY: pnr-$(1)-netlist pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-grt pnr-$(1)-image pnr-$(1)-clean
@@ -47,14 +57,21 @@ $(call pnr_results,$(1))/1_2_yosys.v: $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1))
 	cp $(PNR_SDC_$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
 	rm -f $(call pnr_results,$(1))/1_synth.odb
 
-# A change of settings or of a hook that the flow does not track
-# restarts the level from its floorplan.
+# A change in the content of the settings, of a hook or of a view restarts
+# the level from the design's database, which holds the views' abstracts.
+# The hashes are kept beside the results, so a file written again unchanged
+# restarts nothing.
 pnr-$(1)-floorplan: pnr-$(1)-netlist
-	for file in $(PNR_ROOT)/flow/$(1)/* $(PNR_FLOORPLAN_HOOKS); do \
-	  if [ $$$$file -nt $(call pnr_results,$(1))/2_1_floorplan.odb ]; then \
-	    rm -f $(call pnr_results,$(1))/2_1_floorplan.odb; \
-	  fi; \
-	done
+	@mkdir -p $(call pnr_results,$(1))
+	@cd $(PNR_ROOT) && sha256sum $$(patsubst $(PNR_ROOT)/%,%,$$(call pnr_followed,$(1))) \
+	  > $(call pnr_results,$(1))/settings.sha256.new
+	@if cmp -s $(call pnr_results,$(1))/settings.sha256.new $(call pnr_results,$(1))/settings.sha256; then \
+	  rm $(call pnr_results,$(1))/settings.sha256.new; \
+	else \
+	  echo "settings, hooks or views of $(1) changed: floorplan again"; \
+	  rm -f $(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/2_1_floorplan.odb; \
+	  mv $(call pnr_results,$(1))/settings.sha256.new $(call pnr_results,$(1))/settings.sha256; \
+	fi
 	$(call pnr_flow,$(1)) floorplan
 	$(call pnr_def,$(1),2_floorplan)
 

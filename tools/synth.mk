@@ -12,13 +12,14 @@ KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_MACRO_LIBS := $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib
 
 # Slow-corner timing view of the placed partition, once the flow has written it
-RM_PART_LIB ?= build/pnr/rm_part/results/asap7/rm_part/base/rm_part_slow.lib
+RM_PART_LIB ?= build/pnr/rm_part/views/rm_part_slow.lib
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # Level settings: files, constraints, macro views, black boxes, resets, parameters
 rm_part_FILES = $(call design_files,designs/rm_part.json)
 rm_part_SDC := constraints/rm_part_func.sdc
+rm_part_LAYOUT_SDC := constraints/rm_part_layout.sdc
 rm_part_MACRO_LIBS := $(KIT_MACRO_LIBS)
 rm_part_BLACKBOXES :=
 rm_part_RESETS := rst
@@ -26,6 +27,7 @@ rm_part_PARAMS := $(if $(SYNTH_LANES),LANES=$(SYNTH_LANES))
 
 olivine_rm_FILES = $(call design_files,design.json)
 olivine_rm_SDC := constraints/olivine_rm_func.sdc
+olivine_rm_LAYOUT_SDC := constraints/olivine_rm_layout.sdc
 olivine_rm_MACRO_LIBS := $(KIT_MACRO_LIBS) $(wildcard $(RM_PART_LIB))
 olivine_rm_BLACKBOXES := rm_part
 olivine_rm_RESETS := rst_n reg_rst_n trst_n
@@ -40,10 +42,10 @@ synth-always:
 
 # Rebuild a level only when the content of its inputs changes. The stamp is
 # rewritten on every call but keeps its date while its hash stays the same.
-# The layout gets the functional constraints with scan_en and test mode left
-# free, so that it repairs the hold of the scan paths too.
+# The layout gets the level's layout constraints, with the functional file
+# that they source written in, since the flow reads a copy from elsewhere.
 define synth_level
-synth-$(1): $(SYNTH_DIR)/$(1)/$(1).v
+synth-$(1): $(SYNTH_DIR)/$(1)/$(1).v $(SYNTH_DIR)/$(1)/$(1).sdc
 
 $(SYNTH_DIR)/$(1)/inputs.sha256: synth-always
 	@mkdir -p $$(@D)
@@ -59,8 +61,17 @@ $(SYNTH_DIR)/$(1)/$(1).v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	SYNTH_RESETS="$$($(1)_RESETS)" SYNTH_PARAMS="$$($(1)_PARAMS)" \
 	gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/$(1)/synth.log
 	@if grep 'SDC-002' $(SYNTH_DIR)/$(1)/synth.log; then echo "constraints of $(1) do not all apply"; rm $$@; exit 1; fi
-	grep -v '^set_case_analysis' $$($(1)_SDC) > $(SYNTH_DIR)/$(1)/$(1).sdc
 	@cat $(SYNTH_DIR)/$(1)/counts.txt
+
+$(SYNTH_DIR)/$(1)/$(1).sdc: $$($(1)_LAYOUT_SDC) $$($(1)_SDC)
+	@mkdir -p $$(@D)
+	@echo "layout constraints of $(1) from $$($(1)_LAYOUT_SDC)"
+	@awk -v functional=$$($(1)_SDC) -v name=$$(notdir $$($(1)_SDC)) ' \
+	  $$$$1 == "source" && index($$$$0, name) { while ((getline line < functional) > 0) print line; sourced++; next } \
+	  { print } \
+	  END { if (sourced != 1) { print FILENAME ": expected one source of " name ", found " sourced + 0 > "/dev/stderr"; exit 1 } }' \
+	  $$< > $$@.new || { rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
