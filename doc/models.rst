@@ -158,7 +158,9 @@ for the model. The RTL must keep to them or be checked again.
 * A park write lands at the end of the cycle after its event reaches the top,
   and an idle walker can read a woken head's entry in the cycle in which the
   wake event leaves the delay register. If the park write takes a further
-  register stage in the RTL, the wake delay must grow with it.
+  register stage in the RTL, the wake delay must grow with it. The RTL reads
+  from a registered pick, one cycle later than the model, which only widens
+  the distance to the park write.
 * Every wake event is delayed by one cycle, not only one that follows a park
   event. This is simpler and keeps the wake events in order.
 * The busy bit is set by the get that finds it clear, and that get is marked

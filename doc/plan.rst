@@ -372,11 +372,24 @@ Crossbars
 Every partition has its own T_x register group in the channel above it. The
 register port has priority at a partition's issue slot, and ports A and B
 alternate when both want the same slot. The order between two commands that
-meet in one cycle is free, as Interface, Rings states.
+meet in one cycle is free, as Interface, Rings states. The arbiter beside the
+port heads decides the pops. Each T_x group repeats the choice between A and B
+from the port heads with its own copy of the turn register, so that the select
+of its 512 data muxes starts in the group and not at the arbiter.
 
 The response select of each port is spread along the channel, so each port's
 responses form one 512-bit bus at any point. With the two command buses, the
 channel carries four 512-bit buses over the length of the strip.
+
+A partition answers exactly seven cycles after T_x issues to it, so the top
+knows in advance which partition answers each port in each cycle. The arbiter
+records each port's issue (valid and partition number), and a line of six
+registers per port delays the record to the cycle before the response
+arrives. The last stage is the select itself, registered once for the status
+fields and once for each 64-bit lane, and each copy is placed beside the output
+registers that it drives. The partitions' ``rsp_valid`` and ``rsp_src``
+therefore only serve the register port's responses, and no partition output
+fans out along the edge in the cycle it arrives.
 
 The longest run from a port register to a T_x register is about 850 um for
 port A (a pin at the east end to the select group above ``u_part0``). Port B's
@@ -439,15 +452,32 @@ The top writes that link into the thread's entry, so the waiters of a ring form
 a linked list whose head is the ring's waiter. A wake event carries that head,
 and the top sets the head's pending bit.
 
-One walker per half picks a pending thread, reads its entry, sends its
-wake-up, clears its busy and pending bits and sets the pending bit of the
-linked thread. A walk must never read an entry before its park write has
-landed, so a wake event is held one cycle behind any park event from the same
-partition. A walker that reads a link and sends a wake-up in two cycles empties
-a whole half in 128 x 2 = 256 cycles, well inside the 600 cycles that
-Interface, Thresholds and wake-ups allows. Every structure is bounded by the
-256 threads, so no event queue can overflow. The wait-list macros and the
-walkers sit in the west block and take no tracks from the bus channel.
+One walker per half picks a pending thread in one cycle, reads its entry in
+the next and sends its wake-up in the cycle after, when the thread's busy bit
+clears. The read address comes from the pick register, because the search of
+128 pending bits and the macro's address setup do not fit in one cycle. The
+macro's read data comes 218 ps after the clock (typical view), which leaves
+the rest of the cycle to take the link read from either file straight into the
+pick register of its half. A list therefore moves on by one thread every two
+cycles, also across the halves. When both files return a link of one half in
+the same cycle, the second link sets its thread's pending bit instead. A list
+of all 256 threads is woken within about 2 x 256 = 512 cycles of its wake
+event, inside the 600 cycles that Interface, Thresholds and wake-ups allows,
+and other pending threads only fill the cycles between the steps of a list.
+The wake-up port and the busy bits get their own copies of the wake-up
+register, because the port pins and the busy bits lie far apart.
+
+Park and wake events are registered twice. The arrival registers stand along
+the strip, where the events come from all four partitions, and the write
+register of the macro and the delay register of the wake events stand in the
+west block beside the walkers. A walk must never read an entry before its park
+write has landed, so both kinds of event take the same two stages, and a wake
+event stays one cycle behind any park event from the same partition. A park
+writes its link from the write register, and a woken head's entry is read in
+the third cycle after its wake event arrives, two cycles later than the rule
+needs. Every structure is bounded by the 256 threads, so
+no event queue can overflow. The wait-list macros and the walkers sit in the
+west block and take no tracks from the bus channel.
 
 Register port
 ~~~~~~~~~~~~~
@@ -469,8 +499,8 @@ while the core is restored after a BIST run.
 
 With the core idle an access takes about 7 ``reg_clk`` cycles of the 12
 allowed. The input register takes 1. The crossing into ``clk`` (up to 3
-``clk`` cycles) and about 11 ``clk`` cycles of issue, partition and
-acknowledge registers take about 17 ns, or 2 cycles. The synchronizer back and
+``clk`` cycles) and about 12 ``clk`` cycles of issue, partition, response and
+acknowledge registers take about 18 ns, or 2 cycles. The synchronizer back and
 the read data register take 3, and ``reg_ack`` 1.
 
 Clocks and modes
@@ -561,10 +591,11 @@ build needs a drain of at least 17 cycles.
 
 After ``rst_n`` rises, each partition clears its 256 descriptors, two words
 per cycle over the two register files, in 128 cycles. The command ports open
-once every partition shows ``req_ready``. That takes about 135 cycles (2 for
+once every partition shows ``req_ready``. That takes about 136 cycles (2 for
 the synchronizer, 2 for the reset and ready registers at the boundary, 128
-for the clear, 3 to bring ``req_ready`` back to the port), inside the 200
-cycles that Interface, Resets allows.
+for the clear, 4 to bring ``req_ready`` back to the port through two
+registers along the strip), inside the 200 cycles that Interface, Resets
+allows.
 
 Register port and TAP resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -608,10 +639,12 @@ again.
 After a run or an abort the core is restored to its state after reset. The
 partitions clear their descriptors. The top sends one wake-up to every thread
 whose busy bit is set, because with the pipelines empty at the start these are
-exactly the threads that were parked. It does so without following wait-list
-links, which hold March patterns by then, and then clears the busy and
-pending bits. At one wake-up per cycle and half, the 128 threads of a half
-need 128 cycles, the same as the descriptor clear.
+exactly the threads that were parked. Each half's busy bits are scanned one
+per cycle beside the port heads, and every busy thread is handed to the
+walker, which wakes it without following wait-list links, since these hold
+March patterns by then. The wake-up clears the busy bit. The scan of the 128
+threads of a half takes 128 cycles and the last wake-up follows a few cycles
+later, about as long as the descriptor clear.
 
 The BIST status is 1 done bit and 5 fail bits (top, ``u_part0`` to
 ``u_part3``). Done is raised at least 32 ``clk`` cycles after the last fail bit
@@ -644,13 +677,14 @@ restore after it, is counted in ``clk`` cycles below.
    * - done crosses to ``tck`` and loads the status (three periods of 16
        ``clk`` cycles)
      - 48
-   * - restore, descriptor clear and wake-ups in parallel
-     - 128
+   * - restore, descriptor clear and the busy scan with its wake-ups in
+       parallel
+     - 132
    * - total, counted one after another, against 20,000
-     - 3,371
+     - 3,375
 
 The register files take 10 x 128 = 1,280 cycles and finish inside the bank
-run. With no thread parked the total is 2,791 cycles. Note that the ten macros
+run. With no thread parked the total is 2,795 cycles. Note that the ten macros
 of a partition must be tested in parallel. One after another they would take
 8 x 2,560 + 2 x 1,280 = 23,040 cycles, above the target.
 

@@ -16,3 +16,11 @@ top-4,olivine_rm,functional SDC,global route,-273.7,-18355.2,22.6,-496.7,662,0.2
 top-5,olivine_rm,functional SDC,global route,-1781.0,-986003.6,20.2,-2213.1,,1.2,,9371.8,,91138,6529,R8_part2,2448,4427,regions for port B and the issue stages
 top-6,olivine_rm,functional SDC,global route,-238.6,-12070.0,22.2,-499.8,356,0.2,,8456.1,10.97,78040,6529,R8_part1,2475,4427,"flow as kept, functional SDC"
 top-7,olivine_rm,synthesis SDC,global route,-647.9,-923135.5,20.7,-875.5,523,0.3,,8399.2,10.89,77680,6529,R8_part1,2514,4427,"flow as kept, synthesis SDC"
+part-11,rm_part,layout SDC,global route,180.5,0.0,20.1,30.6,4250,10.7,,2311.3,38.19,17645,2996,bank3,1368,1774,"layout constraints: scan_en and test_mode bounded by the shift period"
+top-8,olivine_rm,layout SDC,global route,-119.1,-6052.8,21.9,-446.3,860,0.3,,8514.0,11.04,78516,6663,R8_part1,2359,4427,"select from the issue record, local A/B select, walker pipelined"
+top-9,olivine_rm,layout SDC,global route,-284.5,-12024.3,22.8,-611.8,546,0.3,,8574.1,11.12,79440,6663,R8_part1,1976,4427,walkers held in the west block
+top-10,olivine_rm,layout SDC,global route,-206.7,-15353.2,22.0,-464.4,676,0.3,,8627.3,11.19,79566,6814,R8_part1,1988,4427,"two event stages, busy scan, status and register response stages"
+top-11,olivine_rm,layout SDC,global route,-174.6,-2548.3,22.3,-513.8,5791,2.0,,8765.5,11.37,80857,6818,R8_part1,2218,4427,"registered test and scan control, relay region"
+top-12,olivine_rm,layout SDC,global route,-207.4,-3101.3,22.5,-573.2,4334,0.8,,8746.0,11.34,80604,6820,R8_part1,2099,4427,reset copies for the channel and the wait list
+top-13,olivine_rm,gpl_repair_off,global route,-286.3,-35128.4,20.7,-649.5,52072,7.7,,6839.8,8.87,64188,6820,R8_part1,2141,4427,no repair inside global placement (rejected)
+top-14,olivine_rm,layout SDC,global route,-57.4,-804.9,21.4,-528.0,889,0.5,,8564.0,11.11,77972,6820,R8_part1,1986,4427,"flow as kept: relay region taken out"

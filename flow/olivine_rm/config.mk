@@ -4,7 +4,7 @@ export DESIGN_NAME = olivine_rm
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
 
 TOP_DIR  := $(FLOW_ROOT)/olivine_rm
-PART_VIEWS := $(FLOW_ROOT)/../build/pnr/rm_part/views
+PART_VIEWS := $(abspath $(FLOW_ROOT)/../build/pnr/rm_part/views)
 
 # Partition views from the placed partition
 export ADDITIONAL_LEFS += $(PART_VIEWS)/rm_part.lef
@@ -20,6 +20,7 @@ export CORE_AREA = 0.540 0.540 881.442 145.530
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export FOOTPRINT_TCL       = $(TOP_DIR)/pins.tcl
 export PDN_TCL             = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_DIR)/regions.tcl
 export MACRO_ROWS_HALO_X   = 0.5
 export MACRO_ROWS_HALO_Y   = 0.54
 export MACRO_PLACE_HALO    = 1 1

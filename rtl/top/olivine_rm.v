@@ -71,6 +71,8 @@ module olivine_rm #(
     // ------------------------------------------------------------------
     wire reset_n_seen;
     wire core_rst;
+    wire channel_rst;
+    wire wait_rst;
     wire ports_open;
     wire test_mode;
     wire mbist;
@@ -79,7 +81,7 @@ module olivine_rm #(
     wire top_test_abort;
     wire top_test_done;
     wire top_test_fail;
-    wire restore_load;
+    wire restore_start;
     wire follow;
     wire status_done;
     wire [4:0] status_fail;
@@ -87,34 +89,39 @@ module olivine_rm #(
     wire ports_idle;
     wire reg_idle;
     wire walkers_idle;
+    wire [3:0] part_rst;
 
     wire [3:0] part_req_ready;
     wire [3:0] part_bist_done;
     wire [3:0] part_bist_fail;
 
     rm_core_ctrl #(.LANES(LANES)) u_ctrl (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .reset_n_seen (reset_n_seen),
-        .core_rst     (core_rst),
-        .ports_open   (ports_open),
-        .part_ready   (part_req_ready),
-        .any_issue    (any_issue),
-        .ports_idle   (ports_idle),
-        .reg_idle     (reg_idle),
-        .walkers_idle (walkers_idle),
-        .mbist        (mbist),
-        .part_done    (part_bist_done),
-        .part_fail    (part_bist_fail),
-        .top_done     (top_test_done),
-        .top_fail     (top_test_fail),
-        .test_run     (test_run),
-        .top_start    (top_test_start),
-        .top_abort    (top_test_abort),
-        .restore_load (restore_load),
-        .follow       (follow),
-        .status_done  (status_done),
-        .status_fail  (status_fail)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .reset_n_seen  (reset_n_seen),
+        .core_rst      (core_rst),
+        .channel_rst   (channel_rst),
+        .wait_rst      (wait_rst),
+        .part_rst      (part_rst),
+        .ports_open    (ports_open),
+        .part_ready    (part_req_ready),
+        .any_issue     (any_issue),
+        .ports_idle    (ports_idle),
+        .reg_idle      (reg_idle),
+        .walkers_idle  (walkers_idle),
+        .restore_scan  (|restoring),
+        .mbist         (mbist),
+        .part_done     (part_bist_done),
+        .part_fail     (part_bist_fail),
+        .top_done      (top_test_done),
+        .top_fail      (top_test_fail),
+        .test_run      (test_run),
+        .top_start     (top_test_start),
+        .top_abort     (top_test_abort),
+        .restore_start (restore_start),
+        .follow        (follow),
+        .status_done   (status_done),
+        .status_fail   (status_fail)
     );
 
     rm_tap u_tap (
@@ -167,7 +174,7 @@ module olivine_rm #(
 
     rm_cmd_in #(.LANES(LANES), .HALF(0)) u_cmda (
         .clk         (clk),
-        .rst         (core_rst),
+        .rst         (channel_rst),
         .test_mode   (test_mode),
         .open        (port_open),
         .cmd_valid   (cmda_valid),
@@ -195,7 +202,7 @@ module olivine_rm #(
 
     rm_cmd_in #(.LANES(LANES), .HALF(1)) u_cmdb (
         .clk         (clk),
-        .rst         (core_rst),
+        .rst         (channel_rst),
         .test_mode   (test_mode),
         .open        (port_open),
         .cmd_valid   (cmdb_valid),
@@ -226,12 +233,15 @@ module olivine_rm #(
     // A get leaves its busy bit with a response other than PARKED, or with its wake-up
     wire         rspa_owner;
     wire         rspb_owner;
-    wire [127:0] a_busy;
-    wire [127:0] b_busy;
+    wire [1:0]   restore_valid;
+    wire [13:0]  restore_index;
+    wire [1:0]   restoring;
+    wire [1:0]   wake_clear_valid;
+    wire [13:0]  wake_clear_index;
 
     rm_busy u_busya (
         .clk            (clk),
-        .rst            (core_rst),
+        .rst            (channel_rst),
         .head_index     (a_head_index),
         .head_hit       (a_head_busy),
         .spare_index    (a_spare_index),
@@ -240,14 +250,17 @@ module olivine_rm #(
         .set_index      (a_set_index),
         .response_valid (rspa_valid & rspa_owner & (rspa_status != STATUS_PARKED)),
         .response_index (rspa_thread[6:0]),
-        .wake_valid     (wakea_valid),
-        .wake_index     (wakea_thread[6:0]),
-        .busy           (a_busy)
+        .wake_valid     (wake_clear_valid[0]),
+        .wake_index     (wake_clear_index[6:0]),
+        .restore_start  (restore_start),
+        .restore_valid  (restore_valid[0]),
+        .restore_index  (restore_index[6:0]),
+        .restoring      (restoring[0])
     );
 
     rm_busy u_busyb (
         .clk            (clk),
-        .rst            (core_rst),
+        .rst            (channel_rst),
         .head_index     (b_head_index),
         .head_hit       (b_head_busy),
         .spare_index    (b_spare_index),
@@ -256,9 +269,12 @@ module olivine_rm #(
         .set_index      (b_set_index),
         .response_valid (rspb_valid & rspb_owner & (rspb_status != STATUS_PARKED)),
         .response_index (rspb_thread[6:0]),
-        .wake_valid     (wakeb_valid),
-        .wake_index     (wakeb_thread[6:0]),
-        .busy           (b_busy)
+        .wake_valid     (wake_clear_valid[1]),
+        .wake_index     (wake_clear_index[13:7]),
+        .restore_start  (restore_start),
+        .restore_valid  (restore_valid[1]),
+        .restore_index  (restore_index[13:7]),
+        .restoring      (restoring[1])
     );
 
     // ------------------------------------------------------------------
@@ -300,9 +316,12 @@ module olivine_rm #(
     // ------------------------------------------------------------------
     // Partitions with their issue stages
     // ------------------------------------------------------------------
-    wire [3:0]             take_b;
-    wire [3:0]             take_r;
     wire [3:0]             second;
+    wire [3:0]             second_b;
+    wire                   a_issue;
+    wire                   a_issue_second;
+    wire                   b_issue;
+    wire                   b_issue_second;
     wire [3:0]             part_req_valid;
     wire [7:0]             part_req_src;
     wire [7:0]             part_req_op;
@@ -319,7 +338,6 @@ module olivine_rm #(
     wire [31:0]            part_rsp_thread;
     wire [7:0]             part_rsp_tag;
     wire [11:0]            part_rsp_status;
-    wire [3:0]             part_rsp_second;
     wire [4*DATA_BITS-1:0] part_rsp_data;
 
     wire [3:0]             part_park_valid;
@@ -335,22 +353,25 @@ module olivine_rm #(
 
     // Decide all four issue slots beside the port heads, so that a pop never crosses the strip
     rm_arbiter #(.LANES(LANES)) u_arbiter (
-        .clk     (clk),
-        .rst     (core_rst),
-        .a_valid (a_valid),
-        .a_part  (a_ring[1:0]),
-        .a_count (a_count),
-        .b_valid (b_valid),
-        .b_part  (b_ring[1:0]),
-        .b_count (b_count),
-        .r_valid (r_valid),
-        .r_part  (r_ring[1:0]),
-        .take_b  (take_b),
-        .take_r  (take_r),
-        .second  (second),
-        .a_pop   (a_pop),
-        .b_pop   (b_pop),
-        .r_grant (r_grant)
+        .clk            (clk),
+        .rst            (channel_rst),
+        .a_valid        (a_valid),
+        .a_part         (a_ring[1:0]),
+        .a_count        (a_count),
+        .b_valid        (b_valid),
+        .b_part         (b_ring[1:0]),
+        .b_count        (b_count),
+        .r_valid        (r_valid),
+        .r_part         (r_ring[1:0]),
+        .second         (second),
+        .second_b       (second_b),
+        .a_issue        (a_issue),
+        .a_issue_second (a_issue_second),
+        .b_issue        (b_issue),
+        .b_issue_second (b_issue_second),
+        .a_pop          (a_pop),
+        .b_pop          (b_pop),
+        .r_grant        (r_grant)
     );
 
     genvar p;
@@ -358,7 +379,7 @@ module olivine_rm #(
         for (p = 0; p < 4; p = p + 1) begin : g_issue
             rm_issue #(.LANES(LANES), .PART(p)) u_issue (
                 .clk        (clk),
-                .rst        (core_rst),
+                .rst        (channel_rst),
                 .test_mode  (test_mode),
                 .a_valid    (a_valid),
                 .a_ring     (a_ring),
@@ -379,9 +400,8 @@ module olivine_rm #(
                 .r_write    (r_write),
                 .r_index    (r_index),
                 .r_data     (r_data),
-                .take_b     (take_b[p]),
-                .take_r     (take_r[p]),
                 .second     (second[p]),
+                .second_b   (second_b[p]),
                 .req_valid  (part_req_valid[p]),
                 .req_src    (part_req_src[2*p +: 2]),
                 .req_op     (part_req_op[2*p +: 2]),
@@ -400,7 +420,7 @@ module olivine_rm #(
     // LANES default must equal this one, so a build of another width changes both.
     rm_part u_part0 (
         .clk                 (clk),
-        .rst                 (core_rst),
+        .rst                 (part_rst[0]),
         .req_valid           (part_req_valid[0]),
         .req_src             (part_req_src[1:0]),
         .req_op              (part_req_op[1:0]),
@@ -417,7 +437,7 @@ module olivine_rm #(
         .rsp_thread          (part_rsp_thread[7:0]),
         .rsp_tag             (part_rsp_tag[1:0]),
         .rsp_status          (part_rsp_status[2:0]),
-        .rsp_second          (part_rsp_second[0]),
+        .rsp_second          (),
         .rsp_data            (part_rsp_data[0*DATA_BITS +: DATA_BITS]),
         .evt_park_valid      (part_park_valid[0]),
         .evt_park_thread     (part_park_thread[7:0]),
@@ -436,7 +456,7 @@ module olivine_rm #(
 
     rm_part u_part1 (
         .clk                 (clk),
-        .rst                 (core_rst),
+        .rst                 (part_rst[1]),
         .req_valid           (part_req_valid[1]),
         .req_src             (part_req_src[3:2]),
         .req_op              (part_req_op[3:2]),
@@ -453,7 +473,7 @@ module olivine_rm #(
         .rsp_thread          (part_rsp_thread[15:8]),
         .rsp_tag             (part_rsp_tag[3:2]),
         .rsp_status          (part_rsp_status[5:3]),
-        .rsp_second          (part_rsp_second[1]),
+        .rsp_second          (),
         .rsp_data            (part_rsp_data[1*DATA_BITS +: DATA_BITS]),
         .evt_park_valid      (part_park_valid[1]),
         .evt_park_thread     (part_park_thread[15:8]),
@@ -472,7 +492,7 @@ module olivine_rm #(
 
     rm_part u_part2 (
         .clk                 (clk),
-        .rst                 (core_rst),
+        .rst                 (part_rst[2]),
         .req_valid           (part_req_valid[2]),
         .req_src             (part_req_src[5:4]),
         .req_op              (part_req_op[5:4]),
@@ -489,7 +509,7 @@ module olivine_rm #(
         .rsp_thread          (part_rsp_thread[23:16]),
         .rsp_tag             (part_rsp_tag[5:4]),
         .rsp_status          (part_rsp_status[8:6]),
-        .rsp_second          (part_rsp_second[2]),
+        .rsp_second          (),
         .rsp_data            (part_rsp_data[2*DATA_BITS +: DATA_BITS]),
         .evt_park_valid      (part_park_valid[2]),
         .evt_park_thread     (part_park_thread[23:16]),
@@ -508,7 +528,7 @@ module olivine_rm #(
 
     rm_part u_part3 (
         .clk                 (clk),
-        .rst                 (core_rst),
+        .rst                 (part_rst[3]),
         .req_valid           (part_req_valid[3]),
         .req_src             (part_req_src[7:6]),
         .req_op              (part_req_op[7:6]),
@@ -525,7 +545,7 @@ module olivine_rm #(
         .rsp_thread          (part_rsp_thread[31:24]),
         .rsp_tag             (part_rsp_tag[7:6]),
         .rsp_status          (part_rsp_status[11:9]),
-        .rsp_second          (part_rsp_second[3]),
+        .rsp_second          (),
         .rsp_data            (part_rsp_data[3*DATA_BITS +: DATA_BITS]),
         .evt_park_valid      (part_park_valid[3]),
         .evt_park_thread     (part_park_thread[31:24]),
@@ -550,40 +570,42 @@ module olivine_rm #(
     // ------------------------------------------------------------------
     // Responses
     // ------------------------------------------------------------------
-    rm_rsp_out #(.LANES(LANES), .SOURCE(0)) u_rspa (
-        .clk         (clk),
-        .rst         (core_rst),
-        .test_mode   (test_mode),
-        .part_valid  (part_rsp_valid),
-        .part_src    (part_rsp_src),
-        .part_thread (part_rsp_thread),
-        .part_tag    (part_rsp_tag),
-        .part_status (part_rsp_status),
-        .part_second (part_rsp_second),
-        .part_data   (part_rsp_data),
-        .rsp_valid   (rspa_valid),
-        .rsp_thread  (rspa_thread),
-        .rsp_status  (rspa_status),
-        .rsp_data    (rspa_data),
-        .rsp_owner   (rspa_owner)
+    // Each port selects its responses from its own issue record, since the
+    // partitions answer at a fixed latency
+    rm_rsp_out #(.LANES(LANES)) u_rspa (
+        .clk          (clk),
+        .rst          (channel_rst),
+        .test_mode    (test_mode),
+        .issue_valid  (a_issue),
+        .issue_second (a_issue_second),
+        .issue_part   (a_ring[1:0]),
+        .part_thread  (part_rsp_thread),
+        .part_tag     (part_rsp_tag),
+        .part_status  (part_rsp_status),
+        .part_data    (part_rsp_data),
+        .rsp_valid    (rspa_valid),
+        .rsp_thread   (rspa_thread),
+        .rsp_status   (rspa_status),
+        .rsp_data     (rspa_data),
+        .rsp_owner    (rspa_owner)
     );
 
-    rm_rsp_out #(.LANES(LANES), .SOURCE(1)) u_rspb (
-        .clk         (clk),
-        .rst         (core_rst),
-        .test_mode   (test_mode),
-        .part_valid  (part_rsp_valid),
-        .part_src    (part_rsp_src),
-        .part_thread (part_rsp_thread),
-        .part_tag    (part_rsp_tag),
-        .part_status (part_rsp_status),
-        .part_second (part_rsp_second),
-        .part_data   (part_rsp_data),
-        .rsp_valid   (rspb_valid),
-        .rsp_thread  (rspb_thread),
-        .rsp_status  (rspb_status),
-        .rsp_data    (rspb_data),
-        .rsp_owner   (rspb_owner)
+    rm_rsp_out #(.LANES(LANES)) u_rspb (
+        .clk          (clk),
+        .rst          (channel_rst),
+        .test_mode    (test_mode),
+        .issue_valid  (b_issue),
+        .issue_second (b_issue_second),
+        .issue_part   (b_ring[1:0]),
+        .part_thread  (part_rsp_thread),
+        .part_tag     (part_rsp_tag),
+        .part_status  (part_rsp_status),
+        .part_data    (part_rsp_data),
+        .rsp_valid    (rspb_valid),
+        .rsp_thread   (rspb_thread),
+        .rsp_status   (rspb_status),
+        .rsp_data     (rspb_data),
+        .rsp_owner    (rspb_owner)
     );
 
     // Register responses carry their value in lane 0
@@ -596,21 +618,38 @@ module olivine_rm #(
         end
     endgenerate
 
-    assign r_rsp_valid = |r_rsp_select;
-    assign r_rsp_data = ({32{r_rsp_select[0]}} & part_rsp_data[0*DATA_BITS +: 32])
-                      | ({32{r_rsp_select[1]}} & part_rsp_data[1*DATA_BITS +: 32])
-                      | ({32{r_rsp_select[2]}} & part_rsp_data[2*DATA_BITS +: 32])
-                      | ({32{r_rsp_select[3]}} & part_rsp_data[3*DATA_BITS +: 32]);
+    wire        r_rsp_arrived = |r_rsp_select;
+    wire [31:0] r_rsp_arrived_data = ({32{r_rsp_select[0]}} & part_rsp_data[0*DATA_BITS +: 32])
+                                   | ({32{r_rsp_select[1]}} & part_rsp_data[1*DATA_BITS +: 32])
+                                   | ({32{r_rsp_select[2]}} & part_rsp_data[2*DATA_BITS +: 32])
+                                   | ({32{r_rsp_select[3]}} & part_rsp_data[3*DATA_BITS +: 32]);
+
+    // Register them along the strip on their way to the west block. The
+    // register port only waits for the response, so the cycle costs nothing.
+    reg        r_rsp_held;
+    reg [31:0] r_rsp_held_data;
+
+    always @(posedge clk) begin
+        if (channel_rst) begin
+            r_rsp_held <= 1'b0;
+        end else begin
+            r_rsp_held <= r_rsp_arrived;
+        end
+        r_rsp_held_data <= r_rsp_arrived_data;
+    end
+
+    assign r_rsp_valid = r_rsp_held;
+    assign r_rsp_data = r_rsp_held_data;
 
     // ------------------------------------------------------------------
     // Wait list
     // ------------------------------------------------------------------
     rm_wait_list u_wait (
         .clk             (clk),
-        .rst             (core_rst),
+        .rst             (wait_rst),
         .follow          (follow),
-        .restore_load    (restore_load),
-        .restore_bits    ({b_busy, a_busy}),
+        .restore_valid   (restore_valid),
+        .restore_index   (restore_index),
         .park_valid      (part_park_valid),
         .park_thread     (part_park_thread),
         .park_prev       (part_park_prev),
@@ -621,6 +660,8 @@ module olivine_rm #(
         .wakea_thread    (wakea_thread),
         .wakeb_valid     (wakeb_valid),
         .wakeb_thread    (wakeb_thread),
+        .clear_valid     (wake_clear_valid),
+        .clear_index     (wake_clear_index),
         .idle            (walkers_idle),
         .test_start      (top_test_start),
         .test_abort      (top_test_abort),

@@ -16,10 +16,15 @@ module rm_arbiter #(
     input  wire       r_valid,
     input  wire [1:0] r_part,
 
-    // choice at each partition
-    output wire [3:0] take_b,
-    output wire [3:0] take_r,
+    // second beats due at each partition, and whose they are
     output wire [3:0] second,
+    output wire [3:0] second_b,
+
+    // each port's issue of this cycle, recorded for its response select
+    output wire       a_issue,
+    output wire       a_issue_second,
+    output wire       b_issue,
+    output wire       b_issue_second,
 
     output wire       a_pop,
     output wire       b_pop,
@@ -33,6 +38,9 @@ module rm_arbiter #(
 
     wire [3:0] a_pop_part;
     wire [3:0] b_pop_part;
+    wire [3:0] a_grant_part;
+    wire [3:0] b_grant_part;
+    wire [3:0] r_grant_part;
 
     genvar p;
     generate
@@ -84,18 +92,25 @@ module rm_arbiter #(
                 assign second_from_b = 1'b0;
             end
 
-            // Port data only matters when a port wins, so its select ignores the register
-            assign take_b[p] = second_due ? second_from_b : (b_request & (!a_request | prefer_b));
-            assign take_r[p] = slot_free & r_request;
+            // The issue stages repeat this choice beside their own data selects
             assign second[p] = second_due;
+            assign second_b[p] = second_from_b;
+            assign a_grant_part[p] = a_grant;
+            assign b_grant_part[p] = b_grant;
+            assign r_grant_part[p] = slot_free & r_request;
 
             assign a_pop_part[p] = a_grant & (second_due | !a_two_beats);
             assign b_pop_part[p] = b_grant & (second_due | !b_two_beats);
         end
     endgenerate
 
+    assign a_issue = |a_grant_part;
+    assign a_issue_second = |(a_grant_part & second);
+    assign b_issue = |b_grant_part;
+    assign b_issue_second = |(b_grant_part & second);
+
     assign a_pop = |a_pop_part;
     assign b_pop = |b_pop_part;
-    assign r_grant = |take_r;
+    assign r_grant = |r_grant_part;
 
 endmodule

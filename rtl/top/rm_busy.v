@@ -20,7 +20,11 @@ module rm_busy (
     input  wire         wake_valid,
     input  wire [6:0]   wake_index,
 
-    output wire [127:0] busy
+    // after a memory test, each busy thread once, for its wake-up
+    input  wire         restore_start,
+    output wire         restore_valid,
+    output wire [6:0]   restore_index,
+    output wire         restoring
 );
 
     reg [127:0] busy_bits;
@@ -47,6 +51,38 @@ module rm_busy (
 
     assign head_hit = busy_bits[head_index];
     assign spare_hit = busy_bits[spare_index];
-    assign busy = busy_bits;
+
+    // Scan the bits one a cycle and report the busy ones, registered. With
+    // the pipelines empty these are exactly the parked threads. A scan
+    // keeps the 128 bits here, beside the port heads that look them up,
+    // and sends the walker only one thread at a time.
+    reg       scanning;
+    reg [6:0] scan_index;
+    reg       found;
+    reg [6:0] found_index;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            scanning <= 1'b0;
+            found <= 1'b0;
+        end else begin
+            if (restore_start) begin
+                scanning <= 1'b1;
+            end else if (scan_index == 7'd127) begin
+                scanning <= 1'b0;
+            end
+            found <= scanning & busy_bits[scan_index];
+        end
+        if (restore_start) begin
+            scan_index <= 7'd0;
+        end else if (scanning) begin
+            scan_index <= scan_index + 7'd1;
+        end
+        found_index <= scan_index;
+    end
+
+    assign restore_valid = found;
+    assign restore_index = found_index;
+    assign restoring = scanning | found;
 
 endmodule

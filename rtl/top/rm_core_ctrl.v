@@ -9,6 +9,9 @@ module rm_core_ctrl #(
     // reset
     output wire       reset_n_seen,
     output wire       core_rst,
+    output wire       channel_rst,
+    output wire       wait_rst,
+    output wire [3:0] part_rst,
     output wire       ports_open,
 
     // pipeline state
@@ -17,6 +20,7 @@ module rm_core_ctrl #(
     input  wire       ports_idle,
     input  wire       reg_idle,
     input  wire       walkers_idle,
+    input  wire       restore_scan,
 
     // memory test
     input  wire       mbist,
@@ -27,7 +31,7 @@ module rm_core_ctrl #(
     output wire       test_run,
     output wire       top_start,
     output wire       top_abort,
-    output wire       restore_load,
+    output wire       restore_start,
     output wire       follow,
     output wire       status_done,
     output wire [4:0] status_fail
@@ -59,17 +63,42 @@ module rm_core_ctrl #(
 
     assign core_rst = reset_line[DRAIN-1];
 
+    // Give the port logic in the channel, the wait list and each partition
+    // their own copy of the last stage, so that no register drives the
+    // whole strip
+    reg       channel_reset;
+    reg       wait_reset;
+    reg [3:0] part_reset;
+
+    always @(posedge clk) begin
+        channel_reset <= reset_line[DRAIN-2];
+        wait_reset <= reset_line[DRAIN-2];
+        part_reset <= {4{reset_line[DRAIN-2]}};
+    end
+
+    assign channel_rst = channel_reset;
+    assign wait_rst = wait_reset;
+    assign part_rst = part_reset;
+
     // ------------------------------------------------------------------
     // Boundary registers of partition status
     // ------------------------------------------------------------------
+    // Two stages, since the partitions lie up to 800 um from this logic.
+    // Ready, done and fail are levels, so the extra cycle only delays them.
+    reg [3:0] ready_arrived;
+    reg [3:0] done_arrived;
+    reg [3:0] fail_arrived;
     reg       parts_ready;
     reg [3:0] done_seen;
     reg [3:0] fail_seen;
 
     always @(posedge clk) begin
-        parts_ready <= &part_ready;
-        done_seen <= part_done;
-        fail_seen <= part_fail;
+        ready_arrived <= part_ready;
+        done_arrived <= part_done;
+        fail_arrived <= part_fail;
+        parts_ready <= &ready_arrived;
+        done_seen <= done_arrived;
+        fail_seen <= fail_arrived;
     end
 
     // ------------------------------------------------------------------
@@ -104,6 +133,19 @@ module rm_core_ctrl #(
         mbist_before <= mbist_seen;
     end
 
+    // The busy scans lie along the strip, so their flag is registered here.
+    // A restore lasts at least 31 cycles, long after the flag has risen, and
+    // the flag falls only once the last busy thread has reached its walker.
+    reg scan_seen;
+
+    always @(posedge clk) begin
+        if (core_rst) begin
+            scan_seen <= 1'b0;
+        end else begin
+            scan_seen <= restore_scan;
+        end
+    end
+
     reg       closing;
     reg       running;
     reg       restoring;
@@ -119,7 +161,7 @@ module rm_core_ctrl #(
 
     // Leave a run only once the partitions show it started, so their clear follows
     wire run_end = running & !parts_ready & (!mbist_seen | all_done);
-    wire restore_end = restoring & parts_ready & walkers_idle & (restore_time == 5'd31);
+    wire restore_end = restoring & parts_ready & walkers_idle & !scan_seen & (restore_time == 5'd31);
 
     always @(posedge clk) begin
         if (core_rst) begin
@@ -154,11 +196,31 @@ module rm_core_ctrl #(
         open <= !reset_active & parts_ready & resting & !mbist_seen;
     end
 
+    // Register the start and stop of the top's engine and of the busy scans,
+    // which lie at the far ends of the strip's control paths. The top's
+    // engine starts one cycle after the partitions' and stops one cycle
+    // after the run ends, while the walkers follow no links.
+    reg test_start;
+    reg test_stop;
+    reg scan_start;
+
+    always @(posedge clk) begin
+        if (core_rst) begin
+            test_start <= 1'b0;
+            test_stop <= 1'b0;
+            scan_start <= 1'b0;
+        end else begin
+            test_start <= run_start;
+            test_stop <= run_end;
+            scan_start <= run_end;
+        end
+    end
+
     assign ports_open = open;
     assign test_run = running;
-    assign top_start = run_start;
-    assign top_abort = run_end;
-    assign restore_load = run_end;
+    assign top_start = test_start;
+    assign top_abort = test_stop;
+    assign restore_start = scan_start;
     assign follow = !restoring;
     assign status_done = done_flag;
     assign status_fail = {fail_seen, top_fail};

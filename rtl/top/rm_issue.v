@@ -33,10 +33,9 @@ module rm_issue #(
     input  wire [1:0]          r_index,
     input  wire [31:0]         r_data,
 
-    // choice of the arbiter
-    input  wire                take_b,
-    input  wire                take_r,
+    // second beat due here, and whether it is port B's
     input  wire                second,
+    input  wire                second_b,
 
     // command to the partition
     output wire                req_valid,
@@ -55,7 +54,10 @@ module rm_issue #(
     localparam FIELD_BITS = 27;
 
     // Every request here issues a command; a due second beat keeps its port's request up
-    wire issue = (a_valid & (a_ring[1:0] == PART)) | (b_valid & (b_ring[1:0] == PART)) | (r_valid & (r_ring[1:0] == PART));
+    wire a_request = a_valid & (a_ring[1:0] == PART);
+    wire b_request = b_valid & (b_ring[1:0] == PART);
+    wire r_request = r_valid & (r_ring[1:0] == PART);
+    wire issue = a_request | b_request | r_request;
 
     reg issued;
 
@@ -66,6 +68,23 @@ module rm_issue #(
             issued <= issue;
         end
     end
+
+    // Repeat the arbiter's choice here, so that the select of the 512 data
+    // muxes starts beside them. This turn register follows the arbiter's own.
+    reg prefer_b;
+
+    wire contest = !second & !r_request & a_request & b_request;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            prefer_b <= 1'b0;
+        end else if (contest) begin
+            prefer_b <= !prefer_b;
+        end
+    end
+
+    wire take_r = !second & r_request;
+    wire take_b = second ? second_b : (b_request & (!a_request | prefer_b));
 
     // Select the command fields
     wire [1:0] port_op = take_b ? b_op : a_op;

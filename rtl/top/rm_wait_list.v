@@ -4,10 +4,10 @@ module rm_wait_list (
     input  wire         clk,
     input  wire         rst,
 
-    // restore after a memory test
+    // restore after a memory test: busy threads of each half, one at a time
     input  wire         follow,
-    input  wire         restore_load,
-    input  wire [255:0] restore_bits,
+    input  wire [1:0]   restore_valid,
+    input  wire [13:0]  restore_index,
 
     // partition events
     input  wire [3:0]   park_valid,
@@ -22,6 +22,10 @@ module rm_wait_list (
     output wire [7:0]   wakea_thread,
     output wire         wakeb_valid,
     output wire [7:0]   wakeb_thread,
+
+    // the same wake-ups for the busy bits of each half
+    output wire [1:0]   clear_valid,
+    output wire [13:0]  clear_index,
 
     output wire         idle,
 
@@ -67,10 +71,7 @@ module rm_wait_list (
         end
     endgenerate
 
-    // Register wake events per partition. A park writes its link one cycle
-    // after arrival, and a wake sets its pending bit one cycle after arrival
-    // and is read the cycle after that, so a walk reads an entry at least
-    // two edges after the last park of the same partition wrote it.
+    // Register wake events per partition
     reg [3:0]  wake_arrived;
     reg [31:0] wake_arrived_head;
 
@@ -81,6 +82,32 @@ module rm_wait_list (
             wake_arrived <= wake_valid;
         end
         wake_arrived_head <= wake_head;
+    end
+
+    // Register both kinds of event a second time beside the wait list, since
+    // the arrival registers sit along the strip. The two paths stay equally
+    // long: a park writes its link from the write register, and a wake sets
+    // its pending bit from the delay register. The head is picked the cycle
+    // after that and read from the registered pick one cycle later, so a
+    // walk reads an entry at least three edges after the last park of the
+    // same partition wrote it.
+    reg [1:0]  park_write;
+    reg [13:0] park_write_index;
+    reg [17:0] park_write_link;
+    reg [3:0]  wake_delayed;
+    reg [31:0] wake_delayed_head;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            park_write <= 2'd0;
+            wake_delayed <= 4'd0;
+        end else begin
+            park_write <= park_arrived;
+            wake_delayed <= wake_arrived;
+        end
+        park_write_index <= park_index;
+        park_write_link <= park_link;
+        wake_delayed_head <= wake_arrived_head;
     end
 
     // Memory test engine, sharing the ports of both files
@@ -121,31 +148,34 @@ module rm_wait_list (
 
     generate
         for (half = 0; half < 2; half = half + 1) begin : g_half
-            // Wake list heads of this half and links from both walkers
-            wire [5:0]  set_valid;
-            wire [41:0] set_index;
+            // Wake list heads of this half, busy threads in a restore, and
+            // the links just read that name this half
+            wire [4:0]  set_valid;
+            wire [34:0] set_index;
+            wire [1:0]  next_valid;
 
-            assign set_valid[0] = wake_arrived[0] & (wake_arrived_head[7] == half);
-            assign set_valid[1] = wake_arrived[1] & (wake_arrived_head[15] == half);
-            assign set_valid[2] = wake_arrived[2] & (wake_arrived_head[23] == half);
-            assign set_valid[3] = wake_arrived[3] & (wake_arrived_head[31] == half);
-            assign set_valid[4] = link_valid[0] & (link_thread[7] == half);
-            assign set_valid[5] = link_valid[1] & (link_thread[15] == half);
-            assign set_index = {link_thread[14:8], link_thread[6:0],
-                                wake_arrived_head[30:24], wake_arrived_head[22:16],
-                                wake_arrived_head[14:8], wake_arrived_head[6:0]};
+            assign set_valid[0] = wake_delayed[0] & (wake_delayed_head[7] == half);
+            assign set_valid[1] = wake_delayed[1] & (wake_delayed_head[15] == half);
+            assign set_valid[2] = wake_delayed[2] & (wake_delayed_head[23] == half);
+            assign set_valid[3] = wake_delayed[3] & (wake_delayed_head[31] == half);
+            assign set_valid[4] = restore_valid[half];
+            assign set_index = {restore_index[7*half +: 7],
+                                wake_delayed_head[30:24], wake_delayed_head[22:16],
+                                wake_delayed_head[14:8], wake_delayed_head[6:0]};
+            assign next_valid[0] = link_valid[0] & (link_thread[7] == half);
+            assign next_valid[1] = link_valid[1] & (link_thread[15] == half);
 
             wire       walk_rd_en;
             wire [6:0] walk_rd_addr;
 
-            rm_walker #(.HALF(half), .SETS(6)) u_walker (
+            rm_walker #(.HALF(half), .SETS(5)) u_walker (
                 .clk          (clk),
                 .rst          (rst),
                 .follow       (follow),
-                .restore_load (restore_load),
-                .restore_bits (restore_bits[128*half +: 128]),
                 .set_valid    (set_valid),
                 .set_index    (set_index),
+                .next_valid   (next_valid),
+                .next_index   ({link_thread[14:8], link_thread[6:0]}),
                 .rd_en        (walk_rd_en),
                 .rd_addr      (walk_rd_addr),
                 .rd_link      (file_rd_data[64*half +: 9]),
@@ -153,6 +183,8 @@ module rm_wait_list (
                 .link_thread  (link_thread[8*half +: 8]),
                 .wake_valid   (wake_out[half]),
                 .wake_thread  (wake_out_thread[8*half +: 8]),
+                .clear_valid  (clear_valid[half]),
+                .clear_index  (clear_index[7*half +: 7]),
                 .idle         (walker_idle[half])
             );
 
@@ -162,9 +194,9 @@ module rm_wait_list (
                 .rd_en   (test_active ? test_read : walk_rd_en),
                 .rd_addr (test_active ? test_address : walk_rd_addr),
                 .rd_data (file_rd_data[64*half +: 64]),
-                .wr_en   (test_active ? test_write : park_arrived[half]),
-                .wr_addr (test_active ? test_address : park_index[7*half +: 7]),
-                .wr_data ({{55{test_data}}, test_active ? {9{test_data}} : park_link[9*half +: 9]})
+                .wr_en   (test_active ? test_write : park_write[half]),
+                .wr_addr (test_active ? test_address : park_write_index[7*half +: 7]),
+                .wr_data ({{55{test_data}}, test_active ? {9{test_data}} : park_write_link[9*half +: 9]})
             );
         end
     endgenerate
@@ -174,6 +206,6 @@ module rm_wait_list (
     assign wakeb_valid = wake_out[1];
     assign wakeb_thread = wake_out_thread[15:8];
 
-    assign idle = &walker_idle & !(|wake_arrived) & !(|park_arrived);
+    assign idle = &walker_idle & !(|wake_arrived) & !(|park_arrived) & !(|wake_delayed) & !(|park_write);
 
 endmodule

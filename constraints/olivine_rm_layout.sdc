@@ -1,0 +1,17 @@
+# olivine_rm, layout
+
+# Functional constraints
+# The layout times scan_en and test mode instead of holding them, so that
+# scan_en gets its buffer tree and the shift paths get their hold repair.
+source [file join [file dirname [info script]] olivine_rm_func.sdc]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins {u_tap.select_scan*/QN}]
+
+# Test controls
+# scan_en changes only in shift mode, where clk runs at 10 ns, so its paths
+# to the scan flops and partitions get the shift period.
+set_max_delay 10000 -from [get_ports scan_en]
+# Test mode is set through the TAP before a scan test and held through it,
+# so its paths to the clock gates and partitions get the shift period. They
+# start in tck, and the crossing's hold exception stays in force.
+set_max_delay -ignore_clock_latency 10000 -from [get_cells {u_tap.select_scan*}]
