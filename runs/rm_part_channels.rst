@@ -1,5 +1,5 @@
 Partition channels
-=================
+==================
 
 The partition was placed from the first synthesis (12,154 cells, 2,996
 registers) in the planned 201.5 by 62.1 um outline, with the ten macros in
