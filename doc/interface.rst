@@ -268,7 +268,8 @@ cycle.
 In a build with fewer than 8 lanes, a command of more than ``LANES`` entries
 moves in two beats and takes two consecutive cycles of its partition's issue
 slot. Its port's ready output is low for one cycle after it is transferred, so
-the port's next command is transferred at least two cycles later, and a command
+the port's next command is transferred at least two cycles later and issues no
+earlier than the cycle after the second beat, and a command
 of another source that reaches the same partition in the second cycle waits one
 cycle more.
 

@@ -135,7 +135,7 @@ package rm_ref;
     int           thread;
     logic [511:0] data;
     bit           top_error;
-    bit           contended;
+    int           waited;
     longint       xfer;
     longint       id;
 

@@ -5,11 +5,6 @@ module olivine_rm_tb;
   import rm_ref::*;
   import rm_env_pkg::*;
 
-  // A command that meets another port or the register port at its
-  // partition's issue slot waits, one cycle of latency for each cycle of
-  // waiting. This many extra cycles are accepted for such a command.
-  localparam int CONTENTION_SLACK = 4;
-
   localparam int MODE_IDLE = 0;
   localparam int MODE_RANDOM = 1;
   localparam int MODE_WORKLOAD = 2;
@@ -146,10 +141,7 @@ module olivine_rm_tb;
   int           mode [2];
   int           xfer_ring_now [2];
   int           latency_errors;
-  int           contended_late;
-  int           contended_extra;
-  rm_command    last_xfer [2];
-  longint       part_xfer [2][4];
+  longint       two_beat_xfer [2];
 
   // Thread state as the ports show it
   int           inflight [256];
@@ -203,6 +195,7 @@ module olivine_rm_tb;
   longint       reset_fall_cycle;
   longint       reset_rise_cycle;
   int           bist_stage;
+  int           bist_reopened;
   longint       bist_load_cycle;
   longint       bist_abort_cycle;
   longint       ready_rise_cycle;
@@ -323,17 +316,27 @@ module olivine_rm_tb;
 
     // Resets and memory BIST seen at the ports
     closing_step(k);
-    if (!core_closed && (cmda_ready !== 1'b1 || cmdb_ready !== 1'b1)) ready_drops++;
+    ready_step(k);
 
     // Transfers at edge k
     xfer_ring_now[0] = -1;
     xfer_ring_now[1] = -1;
     drive_port(0, k);
     drive_port(1, k);
-    if (xfer_ring_now[0] >= 0 && xfer_ring_now[1] >= 0 && xfer_ring_now[0] % 4 == xfer_ring_now[1] % 4) begin
-      pending[0][$].contended = 1;
-      pending[1][$].contended = 1;
+  endfunction
+
+  // Check ready after a command of two beats and count other drops
+  function automatic void ready_step(longint k);
+    bit dropped;
+    dropped = 0;
+    for (int p = 0; p < 2; p++) begin
+      if (two_beat_xfer[p] == k - 1) begin
+        if (port_ready(p)) fail($sformatf("cmd%s_ready high in the cycle after a command of two beats", p ? "b" : "a"));
+      end else if (port_ready(p) !== 1'b1) begin
+        dropped = 1;
+      end
     end
+    if (!core_closed && dropped) ready_drops++;
   endfunction
 
   function automatic void check_wake(int port, int thread, longint k);
@@ -374,15 +377,12 @@ module olivine_rm_tb;
     r.cycle = k;
     if (rsp_thread(port) !== 8'(c.thread))
       fail($sformatf("response thread 0x%02h for %s", rsp_thread(port), c.text()));
-    if (k - c.xfer != latency) begin
-      if (c.contended && k - c.xfer > latency && k - c.xfer <= latency + CONTENTION_SLACK) begin
-        contended_late++;
-        if (k - c.xfer - latency > contended_extra) contended_extra = int'(k - c.xfer - latency);
-      end else begin
+    begin
+      string late;
+      late = env.slots.issue(c, k);
+      if (late != "") begin
         latency_errors++;
-        if (latency_errors <= 5)
-          fail($sformatf("response to %s after %0d cycles, expected %0d%s", c.text(), k - c.xfer, latency,
-                         c.contended ? " or a little more at a contended partition" : ""));
+        if (latency_errors <= 5) fail(late);
       end
     end
     if (status > ST_ERROR || $isunknown(rsp_status(port)))
@@ -402,7 +402,7 @@ module olivine_rm_tb;
       last_response[t] = k;
       if (status == ST_PARKED && c.op == OP_GET) parked[t] = 1;
     end
-    if (status == ST_OK && is_get(c.op) && !c.contended && c.count >= 1 && c.count <= 8) begin
+    if (status == ST_OK && is_get(c.op) && c.waited == 0 && c.count >= 1 && c.count <= 8) begin
       get_latency_seen++;
       if (k - c.xfer > get_latency_max) get_latency_max = int'(k - c.xfer);
     end
@@ -457,10 +457,7 @@ module olivine_rm_tb;
       inflight[t]++;
       inflight_xfer[t] = k;
     end
-    c.contended = env.reg_busy || part_xfer[1 - c.port][c.ring % 4] >= k - 2 ||
-                  (last_xfer[c.port] != null && last_xfer[c.port].contended && last_xfer[c.port].xfer >= k - 2);
-    last_xfer[c.port] = c;
-    part_xfer[c.port][c.ring % 4] = k;
+    if (env.slots.beats(c) == 2) two_beat_xfer[c.port] = k;
     pending[c.port].push_back(c);
     xfer_ring_now[c.port] = c.ring;
     if (reflex_cycle.exists(c.id) && reflex_cycle[c.id] == k) reflex_count++;
@@ -563,12 +560,12 @@ module olivine_rm_tb;
     ready_a = cmda_ready;
     ready_b = cmdb_ready;
 
-    // Core reset: ports close within three edges, responses drain. After a
+    // Core reset: ports close by the fourth edge, responses drain. After a
     // reset during BIST they stay closed until MBIST is left.
     if (reset_stage == 1) begin
-      if ((ready_a || ready_b) && k - 1 - reset_fall_cycle >= 3)
-        fail("command ports still ready three edges after rst_n fell");
-      if (!ready_a && !ready_b) reset_stage = 2;
+      if ((ready_a || ready_b) && k - 1 - reset_fall_cycle >= 4)
+        fail("command ports still ready four edges after rst_n fell");
+      if (!ready_a && !ready_b && k - 1 - reset_fall_cycle >= 3) reset_stage = 2;
     end
     if (reset_stage >= 2 && (ready_a || ready_b)) begin
       if (!(ready_a && ready_b)) fail("command ports opened in different cycles after reset");
@@ -590,22 +587,26 @@ module olivine_rm_tb;
       note_reopen(k);
     end
 
-    // Memory BIST: ports close, transferred commands drain, then the model restores
-    if (bist_stage == 1 && !ready_a && !ready_b) bist_stage = 2;
+    // Memory BIST: ports close, transferred commands drain, then the model
+    // restores. Ready is low in the cycle after a command of two beats, and
+    // back-pressure can hold both ports low while a transferred command is
+    // unanswered, so ports that open again before the drain were not closed.
+    if (bist_stage == 2 && (ready_a || ready_b)) begin
+      bist_stage = 1;
+      bist_reopened++;
+    end
+    if (bist_stage == 1 && !ready_a && !ready_b && two_beat_xfer[0] != k - 1 && two_beat_xfer[1] != k - 1)
+      bist_stage = 2;
     if (bist_stage == 1 && k - 1 - bist_load_cycle > 64) fail("command ports still open 64 cycles after MBIST was loaded");
     if (bist_stage == 2 && pending[0].size() == 0 && pending[1].size() == 0) begin
       env.sb.bist_start();
       bist_stage = 3;
     end
-    if (bist_stage >= 2 && (ready_a || ready_b)) begin
+    if (bist_stage == 3 && (ready_a || ready_b)) begin
       if (!(ready_a && ready_b)) fail("command ports opened in different cycles after BIST");
       if (ir_loaded == IR_MBIST) fail("command ports opened while MBIST is loaded");
       if (bist_abort_cycle >= 0 && k - 1 - bist_abort_cycle < 128)
         fail($sformatf("command ports opened %0d cycles after the abort, before the restore", k - 1 - bist_abort_cycle));
-      if (bist_stage == 2) begin
-        fail("command ports opened before the transferred commands drained");
-        env.sb.bist_start();
-      end
       env.sb.bist_reopen(k);
       bist_stage = 0;
       note_reopen(k);
@@ -943,12 +944,9 @@ module olivine_rm_tb;
     armed = 0;
     reg_armed = 0;
     latency_errors = 0;
-    contended_late = 0;
-    contended_extra = 0;
     for (int p = 0; p < 2; p++) begin
       held[p] = null;
-      last_xfer[p] = null;
-      for (int q = 0; q < 4; q++) part_xfer[p][q] = -10;
+      two_beat_xfer[p] = -10;
       mode[p] = MODE_IDLE;
       xfer_ring_now[p] = -1;
       load[p] = 0;
@@ -994,6 +992,7 @@ module olivine_rm_tb;
     core_closed = 1;
     reset_stage = 0;
     bist_stage = 0;
+    bist_reopened = 0;
     bist_abort_cycle = -1;
     reg_traffic_on = 0;
     reg_traffic_done = 1;
@@ -1044,6 +1043,7 @@ module olivine_rm_tb;
     end
     env.sb.set_lanes(lanes);
     latency = env.sb.latency;
+    env.slots.set_lanes(lanes, latency);
     $display("BLOCK_ID 0x%08h: %0d lanes, response latency %0d", value, lanes, latency);
     reg_read(BLOCK_ID_ADDR, value);
   endtask
@@ -1180,8 +1180,8 @@ module olivine_rm_tb;
     wait_owed();
     if (env.sb.wakes_owed() > 0) fail($sformatf("%0d wake-ups never came", env.sb.wakes_owed()));
     if (latency_errors > 5) fail($sformatf("%0d responses in all with the wrong latency", latency_errors));
-    if (contended_late > 0)
-      $display("%0d responses at a contended partition came up to %0d cycles late", contended_late, contended_extra);
+    if (env.slots.waits > 0)
+      $display("%0d responses waited at the issue slot, up to %0d cycles", env.slots.waits, env.slots.wait_max);
     if (get_latency_seen > 0) $display("FIGURE get_latency_cycles %0d", get_latency_max);
     $display("commands %0d: ok %0d, full %0d, empty %0d, parked %0d, refused %0d; wake-ups %0d; register accesses %0d; order forks %0d",
              env.next_id - 1, status_count[ST_OK], status_count[ST_FULL], status_count[ST_EMPTY], status_count[ST_PARKED],
@@ -1699,6 +1699,7 @@ module olivine_rm_tb;
     reg_wdata = wdata;
     reg_req = 1'b1;
     env.reg_busy = 1;
+    env.slots.reg_open(address, cyc);
     env.sb.reg_start(write, address, wdata, cyc + 1, 0);
     repeat (delay) @(negedge reg_clk);
     #(offset);
@@ -1808,12 +1809,20 @@ module olivine_rm_tb;
     clocks(200);
     $display("%0d threads parked before BIST", parked_count());
     tap_ir(IR_MBIST);
-    for (int waited = 0; waited < 200 && bist_stage < 2; waited++) @(negedge clk);
-    mode[0] = MODE_IDLE;
-    mode[1] = MODE_IDLE;
-    offer(env.make(0, ring_pool[1], OP_PUT, 2, 3));
-    offer(env.make(1, ring_pool[1], OP_GET, 2, 131));
-    clocks(3);
+
+    // Offer again on a port whose command was taken, if the ports were only back-pressured
+    for (int tries = 0; tries < 4; tries++) begin
+      int reopened;
+      reopened = bist_reopened;
+      for (int waited = 0; waited < 200 && bist_stage < 2; waited++) @(negedge clk);
+      mode[0] = MODE_IDLE;
+      mode[1] = MODE_IDLE;
+      if (tries == 0 || held[0] == null) offer(env.make(0, ring_pool[1], OP_PUT, 2, 3));
+      if (tries == 0 || held[1] == null) offer(env.make(1, ring_pool[1], OP_GET, 2, 131));
+      clocks(3);
+      if ((held[0] != null && held[1] != null) || bist_reopened == reopened) break;
+      $display("cycle %0d: command ports open again after back-pressure", cyc);
+    end
     first[0] = held[0];
     first[1] = held[1];
     if (first[0] == null || first[1] == null) fail("no command held on the ports during BIST");

@@ -20,10 +20,130 @@ package rm_env_pkg;
   localparam int TAP_EXIT2_IR = 14;
   localparam int TAP_UPDATE_IR = 15;
 
+  localparam int SLOT_HISTORY = 128;
+
+  // Register access that may hold its ring's partition for one issue cycle
+  class rm_reg_window;
+    int     part;
+    longint from;
+    longint to;
+    longint slot;
+  endclass
+
+  // Issue slots of the partitions, rebuilt from the response cycles. Cycles
+  // are counted as transfer cycles, so a command that finds its slot free
+  // issues in the cycle of its transfer and is answered one latency later.
+  class rm_issue_slots;
+    int           lanes;
+    int           latency;
+    longint       slot_cycle [4][SLOT_HISTORY];
+    longint       slot_owner [4][SLOT_HISTORY];
+    longint       port_end [2];
+    rm_reg_window windows [$];
+    int           waits;
+    int           wait_max;
+
+    function new();
+      lanes = 8;
+      latency = 9;
+      foreach (slot_cycle[q, i]) begin
+        slot_cycle[q][i] = -1;
+        slot_owner[q][i] = 0;
+      end
+      port_end[0] = -1;
+      port_end[1] = -1;
+      waits = 0;
+      wait_max = 0;
+    endfunction
+
+    function void set_lanes(int value, int cycles);
+      lanes = value;
+      latency = cycles;
+    endfunction
+
+    function int beats(rm_command c);
+      return (lanes < 8 && c.count > lanes) ? 2 : 1;
+    endfunction
+
+    // Open the window of a register access, which ends at its acknowledge. It
+    // starts a latency early because cycles here are transfer cycles.
+    function void reg_open(bit [15:0] address, longint cycle);
+      rm_reg_window w;
+      rm_reg_window kept [$];
+      reg_close(cycle);
+      foreach (windows[i]) if (windows[i].to >= cycle - 4 * SLOT_HISTORY) kept.push_back(windows[i]);
+      windows = kept;
+      w = new();
+      w.part = (address[15:14] == 2'b00) ? int'(address[13:4]) % 4 : -1;
+      w.from = cycle - latency;
+      w.to = NEVER;
+      w.slot = -1;
+      windows.push_back(w);
+    endfunction
+
+    function void reg_close(longint cycle);
+      if (windows.size() > 0 && windows[$].to == NEVER) windows[$].to = cycle;
+    endfunction
+
+    // Take cycle t as held by a register access, at most one cycle for each access
+    function bit reg_held(int part, longint t);
+      rm_reg_window best;
+      best = null;
+      foreach (windows[i]) begin
+        if (windows[i].part == part && windows[i].slot == t) return 1;
+      end
+      foreach (windows[i]) begin
+        rm_reg_window w = windows[i];
+        if (w.part == part && w.slot < 0 && w.from <= t && t <= w.to && (best == null || w.to < best.to)) best = w;
+      end
+      if (best == null) return 0;
+      best.slot = t;
+      return 1;
+    endfunction
+
+    // Place a command answered in cycle k and find a cause for every cycle it waited
+    function string issue(rm_command c, longint k);
+      longint start;
+      int part;
+      string text;
+      part = c.ring % 4;
+      start = k - latency;
+      text = "";
+      if (start < c.xfer) return $sformatf("response to %s after %0d cycles, expected %0d", c.text(), k - c.xfer, latency);
+
+      // Take one cycle of the slot, two for a command of two beats
+      for (int b = 0; b < beats(c); b++) begin
+        int i = int'((start + b) % SLOT_HISTORY);
+        if (slot_cycle[part][i] == start + b && text == "")
+          text = $sformatf("response to %s after %0d cycles: the issue slot of partition %0d was already taken by #%0d",
+                           c.text(), k - c.xfer, part, slot_owner[part][i]);
+        slot_cycle[part][i] = start + b;
+        slot_owner[part][i] = c.id;
+      end
+
+      // Wait behind the port's previous command, another command or a register access
+      c.waited = 0;
+      for (longint t = c.xfer; t < start && text == ""; t++) begin
+        bit cause;
+        cause = t <= port_end[c.port] || slot_cycle[part][t % SLOT_HISTORY] == t;
+        if (!cause) cause = reg_held(part, t);
+        if (cause) c.waited++;
+        else text = $sformatf("response to %s after %0d cycles, expected %0d", c.text(), k - c.xfer, latency + c.waited);
+      end
+      port_end[c.port] = start + beats(c) - 1;
+      if (c.waited > 0) begin
+        waits++;
+        if (c.waited > wait_max) wait_max = c.waited;
+      end
+      return text;
+    endfunction
+  endclass
+
   // Helpers that many steps call. They live in a class so that the simulator
   // compiles each of them once instead of copying it into every caller.
   class rm_env;
     rm_scoreboard sb;
+    rm_issue_slots slots;
     rm_random     rnd;
     int unsigned  serial;
     longint       next_id;
@@ -43,6 +163,7 @@ package rm_env_pkg;
 
     function new(int seed);
       sb = new();
+      slots = new();
       rnd = new(longint'(seed) * 7919 + 17);
       serial = 1;
       next_id = 1;
@@ -90,7 +211,7 @@ package rm_env_pkg;
       c.thread = thread;
       c.data = (op == OP_PUT) ? put_data(count) : junk();
       c.top_error = 0;
-      c.contended = 0;
+      c.waited = 0;
       c.xfer = -1;
       c.id = next_id;
       next_id++;
@@ -118,6 +239,7 @@ package rm_env_pkg;
       reg_wdata = wdata;
       reg_busy = 1;
       reg_wait = 0;
+      slots.reg_open(address, cycle);
       if (!reg_unchecked) sb.reg_start(write, address, wdata, cycle + 1, apply_now);
     endfunction
 
@@ -128,6 +250,7 @@ package rm_env_pkg;
 
     function bit [31:0] reg_complete(logic ack, logic [31:0] rdata, int wait_limit);
       reg_last_wait = reg_wait;
+      slots.reg_close(cycle);
       if (verbose || reg_wait > 64)
         $display("cycle %0d: register %0s 0x%04h 0x%08h acknowledged after %0d register cycles", cycle,
                  reg_write ? "write" : "read", reg_address, reg_write ? reg_wdata : rdata, reg_wait);
