@@ -12,11 +12,11 @@ ci-placed-checks:
 # Netlist of the placed partition, proved equal to the RTL in functional mode
 CI_PLACED_NETLIST = $(call pnr_results,rm_part)/3_place.v
 
-.PHONY: ci-eqcheck-placed
-ci-eqcheck-placed:
+.PHONY: ci-equiv-placed
+ci-equiv-placed:
 	echo 'read_db $$::env(CI_ODB)' > $(call pnr_work,rm_part)/write_netlist.tcl
 	echo 'write_verilog $$::env(CI_NETLIST)' >> $(call pnr_work,rm_part)/write_netlist.tcl
 	CI_ODB=$(call pnr_results,rm_part)/3_place.odb CI_NETLIST=$(CI_PLACED_NETLIST) \
 	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(call pnr_work,rm_part)/write_netlist.tcl
-	$(MAKE) --no-print-directory eqcheck-rm_part EQ_NETLIST=$(CI_PLACED_NETLIST) \
+	$(MAKE) --no-print-directory equiv-rm_part EQ_NETLIST=$(CI_PLACED_NETLIST) \
 	  EQ_DIR=build/eqcheck-placed EQ_CONSTANTS="scan_en: 0"

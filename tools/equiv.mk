@@ -1,7 +1,7 @@
 # Equivalence of each synthesized level with eqcheck
 #
-# make eqcheck               both levels
-# make eqcheck-rm_part       one level; EQ_NETLIST=FILE checks another netlist
+# make equiv                 both levels
+# make equiv-rm_part         one level; EQ_NETLIST=FILE checks another netlist
 
 EQ_DIR ?= build/eqcheck
 EQ_WALL_S ?= 3600
@@ -10,14 +10,14 @@ EQ_CONSTANTS ?=
 rm_part_CLOCKS := clk
 olivine_rm_CLOCKS := clk reg_clk tck
 
-.PHONY: eqcheck $(addprefix eqcheck-,$(SYNTH_LEVELS))
-eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
+.PHONY: equiv $(addprefix equiv-,$(SYNTH_LEVELS))
+equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 
 # eqcheck refuses paths through links and inputs in its working folder, so
 # the job runs in the real folder with its inputs one level below.
 define eqcheck_level
-eqcheck-$(1): EQ_NETLIST ?= $(SYNTH_DIR)/$(1)/$(1).v
-eqcheck-$(1): $(SYNTH_DIR)/$(1)/$(1).v
+equiv-$(1): EQ_NETLIST ?= $(SYNTH_DIR)/$(1)/$(1).v
+equiv-$(1): $(SYNTH_DIR)/$(1)/$(1).v
 	@echo "equivalence of $$(EQ_NETLIST) with the RTL of $(1)"
 	rm -rf $(EQ_DIR)/$(1)
 	mkdir -p $(EQ_DIR)/$(1)/inputs
