@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .PHONY: help
 help:
 	@echo "make synth       synthesize rm_part and olivine_rm"
-	@echo "make eqcheck     prove each synthesized level equal to its RTL"
+	@echo "make equiv       prove each synthesized level equal to its RTL"
 	@echo "make bench       run the testbench, every run"
 	@echo "make lanes4      run the testbench against a 4-lane build"
 	@echo "make model       run the protocol models (not in CI)"
@@ -15,7 +15,7 @@ help:
 	@echo "make ci          what CI runs"
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/unit.mk
 -include tools/sim.mk
 -include tools/pnr.mk
