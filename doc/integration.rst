@@ -264,16 +264,17 @@ each on one ring of its own partition, alternating 8-entry ``PUT`` and ``GET``.
 Not done yet
 ------------
 
-This page describes the block as planned. The following is not yet done or
-not yet measured, and the run records and the README's results table take it
-up:
+Both levels are synthesized and placed, and have had a first global route.
+The following is not yet done or not yet measured, and the run records and
+the README's results table take it up:
 
-* The RTL is being written. ``LANES`` is set after the first synthesis, and
-  the ``BLOCK_ID`` register reports it.
-* No synthesis, layout or sign-off run has been made, so the cell counts,
-  timing, congestion, IR drop and the views above do not exist yet.
+* ``LANES`` is 8, the largest value, and the ``BLOCK_ID`` register reports it.
+* Clock trees, detailed routing, GDS and sign-off have not been run, so the
+  hand-off views above, the IR drop and the final timing do not exist yet.
+  The partition's abstract and timing views exist only as written from its
+  placed database, for placing the top.
 * Every timing and power figure in the Design plan is a derivation or an
   estimate, and the figures through the SRAM macros stay estimates, because
   the macros have typical views only.
-* The scan chains are stitched after placement, so their lengths are known
-  only from the first placed netlist.
+* The scan flops are in place, but the chains are not yet stitched, so their
+  lengths and the scan shift simulation are still to come.
