@@ -157,9 +157,10 @@ record under ``runs/``.
      - Done and fail crossed to ``tck`` through separate synchronizers, so a
        capture could show done at 1 with a stale fail at 0, and a failing
        memory would read as good.
-     - Done is raised at least 32 ``clk`` cycles after the last fail bit is
-       final, and the fail bits are loaded into a ``tck`` register when the
-       synchronized done rises, one ``tck`` cycle before done is shown.
+     - Done is raised at least 32 ``clk`` cycles (40 ns) after the last fail
+       bit is final, so no ``tck`` edge can take the new done into its
+       synchronizer before the fail bits have settled in theirs. Done and
+       fail hold until the next run starts.
      - ``test=mbist``
 
 The review also worked through the following and found them sound: the

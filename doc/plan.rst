@@ -648,13 +648,13 @@ later, about as long as the descriptor clear.
 
 The BIST status is 1 done bit and 5 fail bits (top, ``u_part0`` to
 ``u_part3``). Done is raised at least 32 ``clk`` cycles after the last fail bit
-has its final value, and done and fail hold until the next run starts. Done
-crosses into ``tck`` through a two-flop synchronizer. The fail bits are loaded
-into a ``tck`` register when the synchronized done rises, and the done bit of
-the data register is set one ``tck`` cycle later. A capture with done set
-therefore always holds the final fail bits, whatever the ``tck`` frequency.
-Note that separate synchronizers for done and fail would give this only while
-32 ``clk`` cycles (40 ns) exceed one ``tck`` period, that is above 25 MHz.
+has its final value, and done and fail hold until the next run starts. Each
+bit crosses into ``tck`` through its own two-flop synchronizer. A ``tck`` edge
+at which the first stage of done takes the new value comes at least 40 ns
+after the fail bits settled, far outside any setup window, so the first stages
+of the fail bits take their final values at that edge or earlier. The second
+stages follow one edge later for all six bits alike, so a capture with done set
+always holds the final fail bits, whatever the ``tck`` frequency.
 
 The worst case from the Update-IR to a done bit seen in ``tck``, and the
 restore after it, is counted in ``clk`` cycles below.
