@@ -26,6 +26,8 @@ TARGETS = {
         "ordered_buses": ["req_data", "rsp_data"],
         "scan_chains": 8,
         "slvt_share_pct": 32.0,
+        "final_utilization_pct": (51.0, 55.0),
+        "open_pairs": [],
     },
     "olivine_rm": {
         "aspect": (5.5, 6.5),
@@ -45,6 +47,7 @@ TARGETS = {
         "ordered_buses": ["cmda_data", "rspa_data", "cmdb_data", "rspb_data"],
         "scan_chains": 6,
         "slvt_share_pct": 32.0,
+        "open_pairs": [("u_wait.*", "u_wait.*")],
     },
 }
 
@@ -61,14 +64,17 @@ listed = {}
 listed_seen = set()
 
 
-def read_pending(path, level):
-    """Reads the rows of this check in the pending list: key check_floorplan/LEVEL/ITEM."""
+def read_pending(path, level, final=False):
+    """Reads the rows of this check in the pending list: key check_floorplan/LEVEL/ITEM.
+    Items of the final layout begin with final_, and each mode reads only its own."""
     rows = {}
     if os.path.isfile(path):
         for line in open(path):
             fields = line.split(None, 1)
             if fields and fields[0].startswith(f"check_floorplan/{level}/"):
-                rows[fields[0].split("/", 2)[2]] = fields[1].strip() if len(fields) > 1 else ""
+                item = fields[0].split("/", 2)[2]
+                if item.startswith("final_") == final:
+                    rows[item] = fields[1].strip() if len(fields) > 1 else ""
     return rows
 
 
@@ -169,6 +175,88 @@ def side_of(location, die, tolerance=0.5):
     return "inside"
 
 
+def core_of(design):
+    """Core box from the rows, whose height is the ASAP7 site's."""
+    rows = design["rows"]
+    units = design["units"]
+    return [min(float(r[0]) for r in rows) / units, min(float(r[1]) for r in rows) / units,
+            max(float(r[0]) + int(r[2]) * int(r[3]) for r in rows) / units,
+            max(float(r[1]) for r in rows) / units + 0.27]
+
+
+def plain_channels(macros, sizes):
+    """Gap from each hard block to its nearest neighbour east and north that
+    shares some of its height or width: (gap, name, neighbour)."""
+    boxes = []
+    for name, master, x, y, orient in macros:
+        width, height = sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        boxes.append((name, x, y, x + width, y + height))
+    gaps = []
+    for box in boxes:
+        east = [(other[1] - box[3], other[0]) for other in boxes if other is not box
+                and other[1] >= box[3] - 1e-3 and min(box[4], other[4]) - max(box[2], other[2]) > 1e-3]
+        north = [(other[2] - box[4], other[0]) for other in boxes if other is not box
+                 and other[2] >= box[4] - 1e-3 and min(box[3], other[3]) - max(box[1], other[1]) > 1e-3]
+        for found in (east, north):
+            if found:
+                gap, neighbour = min(found)
+                gaps.append((max(gap, 0.0), box[0], neighbour))
+    return gaps
+
+
+def check_final(target, design, sizes):
+    """Utilization and plain channels of the final layout."""
+    core = core_of(design)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = 0.0
+    cell_area = 0.0
+    macros = []
+    for name, master, x, y, orient in design["components"]:
+        if master not in sizes:
+            check(False, f"no LEF size for {master}")
+            continue
+        width, height = sizes[master]
+        if master in target["macros"]:
+            macro_area += width * height
+            if x is not None:
+                macros.append((name, master, x, y, orient))
+        elif not FILL.match(master):
+            cell_area += width * height
+    planned = sum(target["macros"].values())
+    check(len(macros) == planned, f"{len(macros)} hard blocks placed, plan {planned}")
+    utilization = 100.0 * cell_area / (core_area - macro_area)
+    print(f"      core {core_area:.1f} um2, macros {macro_area:.1f} um2, cells {cell_area:.1f} um2")
+    print(f"figure utilization_pct {utilization:.2f}")
+    if "final_utilization_pct" in target:
+        low, high = target["final_utilization_pct"]
+        check(low <= utilization <= high, f"utilization {utilization:.1f} % of the core beside the macros, "
+              f"target {low:.0f} to {high:.0f} %", "final_utilization")
+    else:
+        print(f"      utilization {utilization:.1f} %, no target at this level")
+
+    # Measure plain channels between hard blocks, abutments and planned areas aside
+    limit = target["max_channel_um"] if "max_channel_um" in target else 10.0
+    channels = []
+    for gap, name, neighbour in plain_channels(macros, sizes):
+        planned = any((fnmatch.fnmatchcase(name, one) and fnmatch.fnmatchcase(neighbour, other))
+                      or (fnmatch.fnmatchcase(name, other) and fnmatch.fnmatchcase(neighbour, one))
+                      for one, other in target["open_pairs"])
+        if planned:
+            print(f"      {gap:.2f} um between {name} and {neighbour}, a planned area")
+        elif gap > 0.1:
+            channels.append((gap, name, neighbour))
+    wide = [c for c in channels if c[0] > limit]
+    for gap, name, neighbour in sorted(wide, reverse=True)[:5]:
+        print(f"      {gap:.2f} um between {name} and {neighbour}")
+    widest = max(channels) if channels else (0.0, "", "")
+    print(f"figure widest_channel_um {widest[0]:.2f}")
+    between = f" between {widest[1]} and {widest[2]}" if channels else ""
+    check(not wide, f"{len(channels)} plain channels, widest {widest[0]:.2f} um{between}, limit {limit:.0f} um",
+          "final_channels")
+
+
 def bit_of(name):
     match = re.match(r"(.*)\[(\d+)\]$", name)
     return (match.group(1), int(match.group(2))) if match else (name, None)
@@ -177,25 +265,33 @@ def bit_of(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(TARGETS))
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the level")
-    parser.add_argument("--config", required=True, help="flow settings of the level")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF of the level")
+    parser.add_argument("--config", help="flow settings of the level; not read with --final")
+    parser.add_argument("--final", action="store_true", help="final layout: utilization and plain channels only")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition abstract")
     parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
     target = TARGETS[args.level]
-    listed.update(read_pending(args.pending, args.level))
+    listed.update(read_pending(args.pending, args.level, args.final))
+    if not args.final and not args.config:
+        parser.error("the placed layout's check needs --config")
 
-    for path in [args.def_file, args.config] + args.lef:
+    for path in [args.def_file] + ([] if args.final else [args.config]) + args.lef:
         if not os.path.isfile(path):
             print(f"FAIL  missing input {path}")
             return 1
 
-    print(f"checking {args.level}: {args.def_file} against {args.config}")
-    settings = read_settings(args.config)
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += [os.path.join(platform, "fakeram_256x64.lef"), os.path.join(platform, "fakeregfile_128x64.lef")]
     sizes = read_lef_sizes(lefs + args.lef)
+    if args.final:
+        print(f"checking the final layout of {args.level}: {args.def_file}")
+        check_final(target, read_def(args.def_file), sizes)
+        return report_pending(args)
+
+    print(f"checking {args.level}: {args.def_file} against {args.config}")
+    settings = read_settings(args.config)
     design = read_def(args.def_file)
     die = design["die"]
 
@@ -221,10 +317,7 @@ def main():
         check(len(found) == count, f"{len(found)} instances of {master}, plan {count}")
 
     # Area and utilization
-    rows = design["rows"]
-    core = [min(float(r[0]) for r in rows) / design["units"], min(float(r[1]) for r in rows) / design["units"],
-            max(float(r[0]) + int(r[2]) * int(r[3]) for r in rows) / design["units"],
-            max(float(r[1]) for r in rows) / design["units"] + 0.27]
+    core = core_of(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = 0.0
     cell_area = 0.0
@@ -369,7 +462,11 @@ def main():
     check(heads == target["scan_chains"], f"{heads} scan chains from the scan inputs, plan {target['scan_chains']}",
           "scan_chains")
 
-    # Report every pending row of this level that matched no check
+    return report_pending(args)
+
+
+def report_pending(args):
+    """Reports every pending row of this level that matched no check, and the count."""
     for item in sorted(set(listed) - listed_seen):
         if not any(item in failure for failure in failures):
             failures.append(f"pending row {item} matches no check")
