@@ -4,24 +4,30 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set views [file normalize $::env(WORK_HOME)/views]
 file mkdir $views
 
-# Read the placed partition with an SDC that has no driving cells, since
-# the timing model would count the clock driver into every arc
+# Read the routed partition at the one corner of this session, with an
+# SDC that has no driving cells, since the timing model would count the
+# clock driver into every arc
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
-set sdc [open $views/$::env(DESIGN_NAME)_views.sdc w]
+read_db $::env(RESULTS_DIR)/6_final.odb
+set source [open $::env(RESULTS_DIR)/6_final.sdc]
+set sdc [open $views/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).sdc w]
+set dropping 0
 foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell*" $line]} {
-    puts $sdc $line
+  if {[string match "set_driving_cell*" $line] || $dropping} {
+    set dropping [string match {*\\} $line]
+    continue
   }
+  puts $sdc $line
 }
 close $source
 close $sdc
-read_sdc $views/$::env(DESIGN_NAME)_views.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_sdc $views/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).sdc
+source $::env(LAYER_PARASITICS_FILE)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+report_clock_latency
 
-# Write one corner a session
+# Write the timing model of this corner, and the abstract once
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) \
   $views/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib

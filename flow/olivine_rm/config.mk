@@ -4,11 +4,15 @@ export DESIGN_NAME = olivine_rm
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
 
 TOP_DIR  := $(FLOW_ROOT)/olivine_rm
-PART_VIEWS := $(abspath $(FLOW_ROOT)/../build/pnr/rm_part/views)
+PART_WORK := $(abspath $(FLOW_ROOT)/../build/pnr/rm_part)
+PART_VIEWS := $(PART_WORK)/views
 
-# Partition views from the placed partition
+# Partition views and layout from the routed partition
 export ADDITIONAL_LEFS += $(PART_VIEWS)/rm_part.lef
-export ADDITIONAL_LIBS += $(PART_VIEWS)/rm_part_slow.lib
+export SLOW_BLOCK_LIBS  = $(PART_VIEWS)/rm_part_slow.lib
+export FAST_BLOCK_LIBS  = $(PART_VIEWS)/rm_part_fast.lib
+export ADDITIONAL_LIBS += $(SLOW_BLOCK_LIBS)
+export ADDITIONAL_GDS   = $(PART_WORK)/results/asap7/rm_part/base/6_final.gds
 
 # Outline
 # A west block of 50 um, four partitions 8 um apart above an 8 um south
@@ -29,6 +33,9 @@ export TOP_WEST_BLOCK      = 50.0
 export TOP_SOUTH_BAND      = 8.0
 export TOP_PARTITION_GAP   = 8.0
 
+# Scan chains
+export SCAN_CHAINS = 6
+
 # TAP registers hold the test mode during the scan test, so they stay plain
 export SCAN_EXCLUDE = u_tap.*
 
@@ -43,3 +50,6 @@ export PLACE_DENSITY = 0.50
 # Cuts read at global route, in the north channel beside the west block,
 # over each partition and at the east end
 export CUT_LINES = R8_west 55 70.6 146 R8_part1 315 70.6 146 R8_part2 525 70.6 146 R8_east 870 70.6 146
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/grid_rc.tcl

@@ -24,7 +24,8 @@ if {[llength $files] != 2} {
 set file_master [[ord::get_db] findMaster fakeregfile_128x64]
 set file_width [expr {[$file_master getWidth] / double($dbu)}]
 set file_height [expr {[$file_master getHeight] / double($dbu)}]
-set file_x [expr {$die_x0 + $::env(TOP_WEST_BLOCK) - $file_width - 2.0}]
+source $::env(FLOW_ROOT)/common/pin_access.tcl
+set file_x [regfile_pin_x [expr {$die_x0 + $::env(TOP_WEST_BLOCK) - $file_width - 2.0}]]
 place_macro -macro_name [lindex $files 0] -location [list $file_x [expr {$die_y1 - 4.0 - $file_height}]] -orientation R0
 place_macro -macro_name [lindex $files 1] -location [list $file_x [expr {$die_y0 + 4.0}]] -orientation R0
 

@@ -35,6 +35,13 @@ export PIN_SIDE_EAST = scan_out*
 export POST_PDN_TCL      = $(PART_DIR)/regions.tcl
 export DONT_BUFFER_PORTS = 1
 
+# Scan chains, each ending in a lockup latch. The chains take their ports
+# after the port buffers are made, so their outputs get one before
+# placement.
+export SCAN_CHAINS     = 8
+export SCAN_END_LOCKUP = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/output_buffers.tcl
+
 # Placement
 # Timing-driven placement is asked for directly, since the flow's own
 # switch first removes every buffer, the port buffers too.

@@ -37,6 +37,8 @@ utl::info FLW 903 "pin channels [format %.3f $channel] um"
 
 # Place each pair with its pin edges facing the channel between them.
 # The macros have their pins on the left edge, so the left one is mirrored.
+# The unmirrored register file keeps the M5 tracks off its pins.
+source $::env(FLOW_ROOT)/common/pin_access.tcl
 set pairs [list \
   [lrange $banks 0 1] [lrange $banks 2 3] $regfiles [lrange $banks 4 5] [lrange $banks 6 7]]
 set x $core_x0
@@ -45,7 +47,11 @@ foreach pair $pairs {
   set width [expr {[[$left getMaster] getWidth] / double($dbu)}]
   place_macro -macro_name [$left getName] -location [list $x $core_y0] -orientation MY
   set x [expr {$x + $width + $channel}]
-  place_macro -macro_name [$right getName] -location [list $x $core_y0] -orientation R0
+  set right_x $x
+  if {[[$right getMaster] getName] eq "fakeregfile_128x64"} {
+    set right_x [regfile_pin_x $x]
+  }
+  place_macro -macro_name [$right getName] -location [list $right_x $core_y0] -orientation R0
   set x [expr {$x + $width}]
 }
 
