@@ -19,8 +19,10 @@ include tools/equiv.mk
 include tools/unit.mk
 -include tools/sim.mk
 -include tools/pnr.mk
+-include tools/scan.mk
 -include model/model.mk
 -include tools/ci.mk
+-include tools/checks.mk
 
 # CI steps
 CI_OUT ?= build/ci
