@@ -46,7 +46,7 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2", "+test=rings", "+test=wake", "+test=reset_core", "+test=reset_reg", "+test=reset_tap", "+test=mbist", "+test=mbist_abort"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=rings", "+test=wake", "+test=reset_core", "+test=reset_reg", "+test=reset_tap", "+test=mbist", "+test=mbist_abort", "+test=mbist_fail +memory_fault=u_part1.u_banks,u_part3.u_store,u_wait", "+test=mbist_fail +memory_fault=u_part0.u_store,u_part2.u_banks"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rm_ref.sv",

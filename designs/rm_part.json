@@ -41,7 +41,7 @@
     "data": [],
     "seconds": 30,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=rings", "+test=wake", "+test=reset_core", "+test=mbist", "+test=mbist_abort", "+test=mbist_fail +memory_fault=u_part1.u_banks,u_part3.u_store,u_wait", "+test=mbist_fail +memory_fault=u_part0.u_store,u_part2.u_banks"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rm_ref.sv",

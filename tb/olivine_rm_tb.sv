@@ -188,6 +188,7 @@ module olivine_rm_tb;
   int           get_latency_seen;
   int           bist_cycles;
   bit           bist_done_seen;
+  bit [5:1]     fail_expected;
 
   // Core closing by reset or memory BIST
   bit           core_closed;
@@ -607,6 +608,8 @@ module olivine_rm_tb;
       if (ir_loaded == IR_MBIST) fail("command ports opened while MBIST is loaded");
       if (bist_abort_cycle >= 0 && k - 1 - bist_abort_cycle < 128)
         fail($sformatf("command ports opened %0d cycles after the abort, before the restore", k - 1 - bist_abort_cycle));
+      if (env.sb.wakes_owed() > 0)
+        fail($sformatf("command ports opened after BIST with %0d wake-ups of the restore still owed", env.sb.wakes_owed()));
       env.sb.bist_reopen(k);
       bist_stage = 0;
       note_reopen(k);
@@ -912,7 +915,8 @@ module olivine_rm_tb;
     bist_cycles = int'(cyc - start);
     bist_done_seen = 1;
     $display("cycle %0d: BIST done after %0d cycles, %0d polls, status 0b%06b", cyc, bist_cycles, polls, status);
-    if (status[5:1] != 0) fail($sformatf("memory BIST fail bits 0b%05b", status[5:1]));
+    if (status[5:1] != fail_expected)
+      fail($sformatf("memory BIST fail bits 0b%05b, expected 0b%05b", status[5:1], fail_expected));
     if (bist_cycles > 20000) fail($sformatf("memory BIST took %0d cycles", bist_cycles));
     final_status = status;
     repeat (3) begin
@@ -928,6 +932,20 @@ module olivine_rm_tb;
     reg_access(1, env.ring_reg(ring, REG_CONFIG), env.config_value(base, blocks), unused, 0, 40000);
     held_write_done = 1;
   endtask
+
+  // Fail bits of the memories that +memory_fault names: u_wait is the top's, u_partN the partition's
+  function automatic bit [5:1] faulty_memories();
+    string names;
+    bit [5:1] bits;
+    bits = '0;
+    if (!$value$plusargs("memory_fault=%s", names)) return bits;
+    for (int i = 0; i + 6 <= names.len(); i++) begin
+      if (names.substr(i, i + 5) == "u_wait") bits[1] = 1;
+      if (names.substr(i, i + 5) == "u_part" && i + 6 < names.len() && names[i + 6] inside {"0", "1", "2", "3"})
+        bits[2 + int'(names[i + 6] - "0")] = 1;
+    end
+    return bits;
+  endfunction
 
   function automatic void init();
     rst_n = 1'b0;
@@ -966,6 +984,7 @@ module olivine_rm_tb;
     reflex_count = 0;
     ready_drops = 0;
     bist_done_seen = 0;
+    fail_expected = faulty_memories();
     foreach (status_count[i]) status_count[i] = 0;
     foreach (inflight[t]) begin
       inflight[t] = 0;
@@ -1194,11 +1213,12 @@ module olivine_rm_tb;
     $finish;
   endtask
 
-  // Peak workload of the power analysis
+  // Peak workload of the power analysis, with plain descriptors for its activity
   task automatic test_workload();
     real figure;
     real expected;
     bit [31:0] value;
+    env.complements = 0;
     config_ring(4, 0, 4, 25);
     config_ring(5, 0, 4, 25);
     work_ring[0] = 4;
@@ -1880,6 +1900,127 @@ module olivine_rm_tb;
     end
   endtask
 
+  // Instruction loads through Pause-IR, and scans that skip their shift
+  task automatic tap_paths();
+    bit [63:0] value;
+    bit [3:0] captured;
+    bit out;
+
+    // Load IDCODE in two halves with stops in Pause-IR
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 1 || i == 3, IR_IDCODE[i], out);
+      captured[i] = out;
+      if (i == 1) begin
+        tap_step(0, 0, out);
+        tap_step(0, 0, out);
+        tap_step(1, 0, out);
+        tap_step(0, 0, out);
+      end
+    end
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    note_ir(IR_IDCODE);
+    tap_step(0, 0, out);
+    if (captured != 4'b0001) fail($sformatf("IR through Pause-IR captured 0b%04b", captured));
+    if (env.tap_state != TAP_IDLE) fail("TAP not idle after the paused IR scan");
+    tap_idcode("after an IR scan through Pause-IR");
+
+    // Update-IR straight after Capture-IR loads the captured 0b0001, which selects BYPASS
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    note_ir(4'b0001);
+    tap_step(0, 0, out);
+    tap_dr(4, 64'h5, value);
+    if (value[3:0] != 4'ha) fail($sformatf("instruction 0b0001 shifted out 0x%01h", value[3:0]));
+
+    // Capture-DR straight to Update-DR leaves IDCODE in place
+    tap_ir(IR_IDCODE);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    if (env.tap_state != TAP_IDLE) fail("TAP not idle after an empty DR scan");
+    tap_idcode("after an empty DR scan");
+  endtask
+
+  // Ring of partition 3 outside the pool and the unconfigured rings
+  function automatic int free_ring();
+    int r;
+    r = 1023;
+    while (r inside {ring_pool} || r inside {dead_rings}) r -= 4;
+    return r;
+  endfunction
+
+  // Park threads on one ring, then refuse a second GET of each. With
+  // even_only set, only threads whose low three index bits have even parity
+  // park, so a wake-up sent to a neighbour one index bit away finds it not
+  // parked.
+  task automatic park_many(int ring, bit even_only);
+    rm_command first [256];
+    int parked_before;
+    int wanted;
+    parked_before = parked_count();
+    wanted = 0;
+    config_ring(ring, 200, 1, 8);
+    for (int t = 0; t < 256; t++) begin
+      first[t] = null;
+      if (even_only && ($countones(t[2:0]) % 2) == 1) continue;
+      wanted++;
+      if (!parked[t]) begin
+        first[t] = env.make(t >= 128, ring, OP_GET, 8, t);
+        offer(first[t]);
+      end
+    end
+    wait_quiet();
+    for (int t = 0; t < 256; t++) begin
+      if (first[t] != null) env.check_status(first[t], ST_PARKED);
+    end
+    $display("cycle %0d: %0d threads parked, %0d of them before", cyc, parked_count(), parked_before);
+    for (int t = 0; t < 256; t++) begin
+      if (first[t] != null) offer(env.make(t >= 128, ring, (t % 3 == 0) ? OP_GET_NOWAIT : OP_GET, 1 + t % 8, t));
+    end
+    wait_quiet();
+    if (parked_count() < wanted) fail($sformatf("%0d threads parked, expected %0d", parked_count(), wanted));
+  endtask
+
+  // Memory BIST with the stuck cells of +memory_fault, threads parked before it
+  task automatic test_mbist_fail();
+    rm_command first [2];
+    int park_ring;
+    $display("expected fail bits 0b%05b", fail_expected);
+    tap_paths();
+
+    $display("abort with every thread parked");
+    build_ring_pool(4, 16);
+    park_ring = free_ring();
+    park_threads();
+    park_many(park_ring, 0);
+    enter_bist(dead_rings[0], first);
+    tap_idle(60);
+    tap_ir(IR_IDCODE);
+    after_bist(dead_rings[0], first);
+
+    $display("full run with the threads of even index parity parked");
+    build_ring_pool(4, 16);
+    park_ring = free_ring();
+    park_threads();
+    park_many(park_ring, 1);
+    enter_bist(dead_rings[1], first);
+    bist_wait_done();
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    tap_ir(IR_IDCODE);
+    after_bist(dead_rings[1], first);
+  endtask
+
   // TAP reset in mid-traffic, then during a BIST run
   task automatic test_reset_tap();
     rm_command first [2];
@@ -2186,6 +2327,7 @@ module olivine_rm_tb;
       "reset_tap": test_reset_tap();
       "mbist": test_mbist();
       "mbist_abort": test_mbist_abort();
+      "mbist_fail": test_mbist_fail();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

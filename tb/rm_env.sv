@@ -149,6 +149,7 @@ package rm_env_pkg;
     longint       next_id;
     longint       cycle;
     bit           verbose;
+    bit           complements;
     int           status_of [longint];
     bit           reg_busy;
     int           reg_wait;
@@ -169,6 +170,7 @@ package rm_env_pkg;
       next_id = 1;
       cycle = 0;
       verbose = 0;
+      complements = 1;
       reg_busy = 0;
       reg_unchecked = 0;
       reg_wait = 0;
@@ -188,12 +190,14 @@ package rm_env_pkg;
       return value;
     endfunction
 
-    // Entries for lanes below the count, other lanes filled with noise
+    // Entries for lanes below the count, other lanes filled with noise. With
+    // complements on, odd serials give the complement, so that every bit of
+    // a lane takes both values. The two sets of pointers never meet.
     function logic [511:0] put_data(int count);
       logic [511:0] value;
       for (int i = 0; i < 8; i++) begin
         if (i < count || count > 8) begin
-          value[64 * i +: 64] = rxbd(serial);
+          value[64 * i +: 64] = (complements && serial[0]) ? ~rxbd(serial) : rxbd(serial);
           serial++;
         end else begin
           value[64 * i +: 64] = rnd.next();
