@@ -168,8 +168,11 @@ clock with the clock running. The three resets may be released in any order.
 
 Start the block in this order:
 
-#. Run ``clk``, ``reg_clk`` and ``tck``, and hold ``rst_n``, ``reg_rst_n``
-   and ``trst_n`` low for at least 4 cycles of their clocks. The TAP reset is
+#. Run ``clk``, ``reg_clk`` and ``tck``, and hold ``rst_n`` low for at least
+   24 ``clk`` cycles and ``reg_rst_n`` and ``trst_n`` for at least 4 cycles of
+   their clocks. Until the core reset has passed the drain, the response and
+   wake-up outputs are not defined, so ignore them while ``rst_n`` is low
+   after power-up. The TAP reset is
    needed at power-up, because until then the TAP may hold any instruction,
    including ``SCAN`` (test mode) or ``MBIST``. Five ``tck`` cycles with
    ``tms`` high also reset the TAP.

@@ -434,7 +434,11 @@ Resets
 
 Each clock domain has its own reset. Each reset is asserted asynchronously and
 is released inside the block through a synchronizer. Hold a reset low for at
-least 4 cycles of its clock, with the clock running.
+least 4 cycles of its clock, with the clock running. At power-up, hold
+``rst_n`` low for at least 24 ``clk`` cycles. The core reset follows the drain
+of the command pipeline, so until it arrives the response and wake-up
+outputs of a block that has just powered up are not defined and can pulse.
+After a hold of 24 cycles every output is defined when ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
