@@ -19,10 +19,12 @@ SIM_RTL := $(call sim_json,d["files"])
 SIM_BENCH := model/rm_ref.sv tb/rm_env.sv tb/olivine_rm_tb.sv
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_R.v
 
-# Runs, in the order of design.json
-SIM_RUNS := workload latency random1 random2 rings wake reset_core reset_reg reset_tap mbist mbist_abort
+# Runs, in the order of design.json, and the second fault run of the sign-off configuration
+SIM_RUNS := workload latency random1 random2 rings wake reset_core reset_reg reset_tap mbist mbist_abort mbist_fail1 mbist_fail2
 sim_args_random1 := +test=random +seed=1
 sim_args_random2 := +test=random +seed=2
+sim_args_mbist_fail1 := +test=mbist_fail +memory_fault=u_part1.u_banks,u_part3.u_store,u_wait
+sim_args_mbist_fail2 := +test=mbist_fail +memory_fault=u_part0.u_store,u_part2.u_banks
 sim_args = $(if $(sim_args_$(1)),$(sim_args_$(1)),+test=$(1))
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal --output-split 20000 -j $(SIM_JOBS) -CFLAGS $(SIM_CFLAGS)
@@ -32,18 +34,20 @@ define sim_verdict
 grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(1)
 endef
 
+# Run $(2) with binary $(1), log in $(3)
+define sim_run_one
+run=$(2); start=$$(date +%s.%N); \
+$(1) $(call sim_args,$(2)) $(SIM_PERIOD) > $(3)/$$run.log 2>&1; \
+seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }'); \
+figures=$$(grep '^FIGURE' $(3)/$$run.log | cut -d' ' -f2- | tr '\n' ' '); \
+if $(call sim_verdict,$(3)/$$run.log); then passed=$$((passed + 1)); echo "PASS $$run ($$seconds s) $$figures"; \
+else failed=$$((failed + 1)); echo "FAIL $$run ($$seconds s), see $(3)/$$run.log"; fi;
+endef
+
 # Run every name in $(2) with binary $(1), logs in $(3); count passes and failures
 define sim_run_all
 passed=0; failed=0; \
-for run in $(2); do \
-  case $$run in random1) args="+test=random +seed=1";; random2) args="+test=random +seed=2";; *) args="+test=$$run";; esac; \
-  start=$$(date +%s.%N); \
-  $(1) $$args $(SIM_PERIOD) > $(3)/$$run.log 2>&1; \
-  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }'); \
-  figures=$$(grep '^FIGURE' $(3)/$$run.log | cut -d' ' -f2- | tr '\n' ' '); \
-  if $(call sim_verdict,$(3)/$$run.log); then passed=$$((passed + 1)); echo "PASS $$run ($$seconds s) $$figures"; \
-  else failed=$$((failed + 1)); echo "FAIL $$run ($$seconds s), see $(3)/$$run.log"; fi; \
-done; \
+$(foreach run,$(2),$(call sim_run_one,$(1),$(run),$(3))) \
 echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
@@ -152,4 +156,89 @@ bench-faults: $(SIM_FAULTS)/obj/$(SIM_TOP)
 	$(SIM_FAULTS)/obj/$(SIM_TOP) +test=workload +fault=none $(SIM_PERIOD) > $(SIM_FAULTS)/logs/none.log 2>&1; \
 	if $(call sim_verdict,$(SIM_FAULTS)/logs/none.log); then echo "no fault: pass"; else echo "no fault: FAIL"; missed=$$((missed + 1)); fi; \
 	echo "$$caught caught, $$missed missed"; \
+	test $$missed -eq 0
+
+# Four-state reset check in Poppy, from an unknown start
+#
+# make reset-x                      the RTL
+# make reset-x NETLIST=FILE         a netlist of olivine_rm, with the kit's cell models
+#                                   (PART_NETLIST gives rm_part's, RESET_X_ARGS more plusargs:
+#                                   +core_reset_cycles=N holds rst_n for N cycles, 24 by default,
+#                                   +no_scan_out leaves out scan_out, which stitched chains drive
+#                                   from flops without reset)
+# make reset-x-selftest             the check must fail with rst_n or trst_n left out, and with
+#                                   rst_n held for only 4 cycles
+#                                   (the register port settles without reg_rst_n, so that is no bad case)
+
+RESET_X_DIR ?= $(SIM_DIR)/reset_x
+RESET_X_TOP := olivine_rm_reset_tb
+RESET_X_BENCH := tb/reset/olivine_rm_reset_tb.sv
+RESET_X_ARGS ?=
+NETLIST ?=
+PART_NETLIST ?= build/synth/rm_part/rm_part.v
+RESET_X_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+RESET_X_KIT_FILES := $(wildcard $(RESET_X_KIT)/asap7sc7p5t_*_RVT_*.v) $(RESET_X_KIT)/empty.v
+RESET_X_NAME := $(if $(NETLIST),$(basename $(notdir $(NETLIST))),rtl)
+RESET_X_POPPY = poppy sim -f $(1) --top $(RESET_X_TOP) -nospecify --seed 1 --threads 1 --build-threads $(SIM_JOBS)
+
+# Pass on exit 0 with BENCH PASS as the last line
+define reset_x_verdict
+grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
+endef
+
+.PHONY: reset-x reset-x-selftest
+
+# The kit models RVT cells only; the LVT and SLVT cells behave alike, so copies are renamed
+$(RESET_X_DIR)/cells/done: $(RESET_X_KIT_FILES)
+	@mkdir -p $(@D)
+	@test -n "$(RESET_X_KIT_FILES)" || { echo "no cell models in $(RESET_X_KIT)"; exit 1; }
+	@for vt in L SL; do for file in $(filter %_RVT_TT_201020.v %_RVT_TT_220101.v,$(RESET_X_KIT_FILES)); do \
+	  sed 's/\(_ASAP7_75t_\)R\b/\1'$$vt'/g' $$file > $(@D)/$$(basename $$file .v)_$$vt.v; \
+	done; done
+	@touch $@
+
+$(RESET_X_DIR)/$(RESET_X_NAME).f: $(RESET_X_BENCH) $(SIM_RTL) $(SIM_MODELS) $(NETLIST) $(if $(NETLIST),$(PART_NETLIST) $(RESET_X_DIR)/cells/done) design.json
+	@mkdir -p $(@D)
+	@test -z "$(NETLIST)" || test -f "$(PART_NETLIST)" || { echo "no rm_part netlist $(PART_NETLIST)"; exit 1; }
+	@printf '%s\n' $(RESET_X_BENCH) > $@
+	@printf '%s\n' $(if $(NETLIST),$(NETLIST) $(PART_NETLIST) $(filter-out %/ICGx1_ASAP7_75t_R.v,$(SIM_MODELS)) \
+	  $(RESET_X_KIT_FILES) $(wildcard $(RESET_X_DIR)/cells/*.v),$(SIM_RTL) $(SIM_MODELS)) >> $@
+
+reset-x: $(RESET_X_DIR)/$(RESET_X_NAME).f
+	@echo "four-state reset check of $(if $(NETLIST),$(NETLIST),the RTL)"
+	@$(call RESET_X_POPPY,$<) $(RESET_X_ARGS) > $(RESET_X_DIR)/$(RESET_X_NAME).log 2>&1; \
+	grep -v '^- ' $(RESET_X_DIR)/$(RESET_X_NAME).log | tail -n 12; \
+	$(call reset_x_verdict,$(RESET_X_DIR)/$(RESET_X_NAME).log) \
+	  || { echo "reset check FAIL, see $(RESET_X_DIR)/$(RESET_X_NAME).log"; exit 1; }
+
+reset-x-selftest: $(RESET_X_DIR)/$(RESET_X_NAME).f
+	@missed=0; \
+	for case in skip_reset=rst_n skip_reset=trst_n core_reset_cycles=4; do \
+	  log=$(RESET_X_DIR)/$(RESET_X_NAME)_$${case/=/_}.log; \
+	  $(call RESET_X_POPPY,$<) $(RESET_X_ARGS) +$$case > $$log 2>&1; \
+	  if $(call reset_x_verdict,$$log); then missed=$$((missed + 1)); echo "MISSED: passes with +$$case"; \
+	  else echo "fails with +$$case: $$(grep -m 1 '^ERROR' $$log)"; fi; \
+	done; \
+	test $$missed -eq 0
+
+# Throughput, latency and BIST figures of every run against the specification's targets
+#
+# make figures              after the runs of make bench
+# make figures-selftest     each bad log in tests/cases must fail
+
+FIGURES_BAD_LOGS := $(wildcard tests/cases/verif_figures_*.log)
+
+.PHONY: figures figures-selftest
+figures: bench
+	@python3 scripts/bench_figures.py $(SIM_DIR)/logs
+
+figures-selftest:
+	@test -n "$(FIGURES_BAD_LOGS)" || { echo "no bad logs in tests/cases"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	@missed=0; \
+	for log in $(FIGURES_BAD_LOGS); do \
+	  if python3 scripts/bench_figures.py $$log > $(SIM_DIR)/figures_selftest.out 2>&1; then \
+	    missed=$$((missed + 1)); echo "MISSED: $$log passes"; \
+	  else echo "fails on $$log: $$(grep FAIL $(SIM_DIR)/figures_selftest.out | head -n 1 | tr -s ' ')"; fi; \
+	done; \
 	test $$missed -eq 0
