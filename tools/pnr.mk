@@ -142,6 +142,8 @@ $(PNR_PART_VIEWS)/rm_part.lef: $(call pnr_results,rm_part)/6_final.odb
 	  CORNERS=slow VIEW_CORNER=slow
 	$(call pnr_flow,rm_part) run RUN_SCRIPT=$(PNR_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  CORNERS=fast VIEW_CORNER=fast
+	$(call pnr_flow,rm_part) run RUN_SCRIPT=$(PNR_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  CORNERS=typical VIEW_CORNER=typical
 
 pnr-olivine_rm-restart: pnr-rm_part-views
 
