@@ -20,3 +20,14 @@ set_max_delay -ignore_clock_latency 10000 -from [get_cells {u_tap.select_scan*}]
 # so the path into reg_clk gets the shift period in place of the one-cycle
 # bound of the clk to reg_clk crossing.
 set_max_delay 10000 -from [get_ports scan_in*] -to [get_clocks reg_clk]
+
+# Scan outputs
+# The functional constraints leave setup to scan_out unchecked. In shift
+# mode the chains that end in the partitions' lockup latches, open while clk
+# is low, have the half cycle after the falling edge less the tester's 4 ns
+# to cross the strip to the west edge. The bound counts from the latches'
+# clock pin and leaves 800 ps after the 450 ps output delay, about 250 ps
+# inside that budget, so that repair buffers these wires for speed and not
+# only for slew.
+unset_path_exceptions -setup -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency 1250 -to [get_ports scan_out*]

@@ -85,18 +85,25 @@ set_max_delay -ignore_clock_latency 1250 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # Register port crossings
+# In shift mode the tester drives clk and reg_clk from one 10 ns clock, and
+# the chain that starts with the register port's reg_clk flops passes into
+# clk through a lockup latch. Paths between the two clocks are therefore
+# timed as one clock, with setup and hold, and only the port's own
+# crossings keep their bound below.
+set register_crossings [get_cells {u_reg.request_held* u_reg.write_held* u_reg.address_held* u_reg.wdata_held*}]
+set core_crossings [get_cells {u_reg.acking* u_reg.u_rdata.q*}]
 # The request crosses into clk through a two-flop synchronizer, and the
 # address and data it qualifies are held until the acknowledge. Each path is
 # bounded by one core cycle and has no hold check.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1250 -from $register_crossings -to [get_clocks clk]
 # The request and its held address and data have no common clock edge with clk.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from $register_crossings -to [get_clocks clk]
 # The acknowledge crosses back through a two-flop synchronizer, and the read
 # data it qualifies is held until the request falls. Each path is bounded by
 # one core cycle and has no hold check.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 1250 -from $core_crossings -to [get_clocks reg_clk]
 # The acknowledge and the held read data have no common clock edge with reg_clk.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from $core_crossings -to [get_clocks reg_clk]
 
 # TAP crossings
 # The MBIST start level crosses into clk through a two-flop synchronizer,

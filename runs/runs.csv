@@ -24,3 +24,5 @@ top-11,olivine_rm,layout SDC,global route,-174.6,-2548.3,22.3,-513.8,5791,2.0,,8
 top-12,olivine_rm,layout SDC,global route,-207.4,-3101.3,22.5,-573.2,4334,0.8,,8746.0,11.34,80604,6820,R8_part1,2099,4427,reset copies for the channel and the wait list
 top-13,olivine_rm,gpl_repair_off,global route,-286.3,-35128.4,20.7,-649.5,52072,7.7,,6839.8,8.87,64188,6820,R8_part1,2141,4427,no repair inside global placement (rejected)
 top-14,olivine_rm,layout SDC,global route,-57.4,-804.9,21.4,-528.0,889,0.5,,8564.0,11.11,77972,6820,R8_part1,1986,4427,"flow as kept: relay region taken out"
+top-15,olivine_rm,layout SDC,global route,-60.9,-217.2,10.9,-60.9,287,0.2,,9129.5,11.84,85355,6820,,,,"repair order and gap blockages; worst ends are the scan_out bound"
+top-15,olivine_rm,layout SDC,final,23.5,0.0,14.0,-60.9,,,0,9142.6,11.86,86051,6820,,,,"routed repair before fill; constraints read again on the routed tree"

@@ -11,6 +11,7 @@ PART_VIEWS := $(PART_WORK)/views
 export ADDITIONAL_LEFS += $(PART_VIEWS)/rm_part.lef
 export SLOW_BLOCK_LIBS  = $(PART_VIEWS)/rm_part_slow.lib
 export FAST_BLOCK_LIBS  = $(PART_VIEWS)/rm_part_fast.lib
+export TYPICAL_BLOCK_LIBS = $(PART_VIEWS)/rm_part_typical.lib
 export ADDITIONAL_LIBS += $(SLOW_BLOCK_LIBS)
 export ADDITIONAL_GDS   = $(PART_WORK)/results/asap7/rm_part/base/6_final.gds
 
@@ -47,9 +48,27 @@ export PIN_SIDE_WEST  = clk rst_n scan_* reg_* tck trst_n tms tdi tdo
 # Placement
 export PLACE_DENSITY = 0.50
 
+# Global route
+# The flow repairs setup and hold in one call and routes the changes once.
+# At the top that ended 110 ps short of setup, from hold buffers on setup
+# paths and from the new routes, so the hook repairs limits, setup and hold
+# in turn instead, and routes the changed nets again after each.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/route_repair.tcl
+export ROUTE_SETUP_MARGIN      = 20
+
+# Repair on the routed design
+# Hold at the ports counts from the register nearest the mean clock
+# arrival, which the routed tree moves, so the routes are extracted and
+# the constraints read again before the cells are filled in.
+export PRE_FILLCELL_TCL = $(TOP_DIR)/route_eco.tcl
+export ECO_HOLD_MARGIN  = 8
+export ECO_SETUP_MARGIN = 10
+
 # Cuts read at global route, in the north channel beside the west block,
 # over each partition and at the east end
 export CUT_LINES = R8_west 55 70.6 146 R8_part1 315 70.6 146 R8_part2 525 70.6 146 R8_east 870 70.6 146
 
 # Final report
-export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/grid_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(TOP_DIR)/grid_rc.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final_timing.tcl

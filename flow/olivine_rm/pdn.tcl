@@ -27,9 +27,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells {rm_part} -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# Join the wait-list macros' M4 pins through M5 to the M8 straps
+# Join the wait-list macros' M4 pins through M5 to the M8 straps. The
+# stack passes V6, whose default arrays are too dense, as above.
 define_pdn_grid -name files -macro -cells {fakeregfile_128x64} -voltage_domains CORE \
   -halo {0.5 0.54 0.5 0.54}
 add_pdn_stripe -grid files -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid files -layers {M4 M5}
-add_pdn_connect -grid files -layers {M5 M8}
+add_pdn_connect -grid files -layers {M5 M8} -cut_pitch 0.078

@@ -51,3 +51,20 @@ foreach inst [members {u_wait.g_half*.u_walker.* u_wait.u_test.* u_wait.park_wri
   }
 }
 region wait_list [$core xMin] [$core yMin] $west_edge [$core yMax] $walkers
+
+# Keep the gaps between the partitions for wires
+# Port B's fields cross from the south band to the channel through these
+# 8 um gaps. Cells placed there took the vertical tracks at the gap mouths,
+# which overflowed at global route. The blockages are soft, so that repair
+# and hold buffers may still go there.
+set parts [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rm_part"} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]]
+foreach left [lrange $parts 0 end-1] right [lrange $parts 1 end] {
+  set gap [odb::dbBlockage_create $block [lindex $left 1] [lindex $left 2] [lindex $right 0] [lindex $left 3]]
+  $gap setSoft
+  utl::info FLW 973 [format "gap kept free of cells: x %.2f to %.2f um" \
+    [expr {[lindex $left 1] / double($dbu)}] [expr {[lindex $right 0] / double($dbu)}]]
+}
