@@ -26,6 +26,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(SLOW_BLOCK_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(FAST_BLOCK_LIBS)
+# The typical corner serves only the views written for integration.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(TYPICAL_BLOCK_LIBS)
 
 # Timing estimates and reports
 # The stock metrics are left out; the hooks write each stage's figures.
@@ -45,7 +47,7 @@ export PORT_BUFFER_CELL       = BUFx3_ASAP7_75t_R
 export BUFFER_PORTS_ARGS      = -buffer_cell $(PORT_BUFFER_CELL)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/common/scan_stitch.tcl
 
 # Clock tree
 # Timing repair waits for the hook, which reads the constraints again so
