@@ -36,11 +36,11 @@ export POST_PDN_TCL      = $(PART_DIR)/regions.tcl
 export DONT_BUFFER_PORTS = 1
 
 # Scan chains, each ending in a lockup latch. The chains take their ports
-# after the port buffers are made, so their outputs get one before
-# placement.
+# after global placement, long after the port buffers are made, so their
+# outputs get one ahead of repair.
 export SCAN_CHAINS     = 8
 export SCAN_END_LOCKUP = 1
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/output_buffers.tcl
+export PRE_RESIZE_TCL  = $(FLOW_ROOT)/common/output_buffers.tcl
 
 # Placement
 # Timing-driven placement is asked for directly, since the flow's own
