@@ -540,6 +540,12 @@ Update-IR that loads another instruction, and a TAP reset, abort a run that is
 still going. The command and register ports open again once the restore is
 complete and the TAP no longer holds the ``MBIST`` instruction.
 
+Load ``MBIST`` again only after the restore has ended, which the opening of
+the command ports shows. An ``MBIST`` instruction loaded while the core is
+still being restored starts no run, and its done bit never rises. With
+``clk`` at 800 MHz and ``tck`` at 50 MHz or slower, the restore always ends
+before the TAP can load the instruction again.
+
 Scan
 ----
 

@@ -864,6 +864,16 @@ idle. The partitions' power is taken from ``u_part0``, which runs at full
 rate. The workload also exercises the descriptor loop with back-to-back
 commands to one ring, and it must report 16 entries per cycle.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 190f7aa, the last commit that changed
+``rtl/``. The first full pass to GDS and sign-off ran on it, and its
+findings were answered in the interface (the power-up reset hold and the
+reload of ``MBIST`` after an abort) or in the layout, not in the RTL. A
+later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, named in its commit message.
+
 Models
 ------
 
