@@ -1,12 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets, and reported only the faults that
-they could show with a failing case (R1 to R10). A second review found four
-more (S1 to S4). The plan was changed for every finding, and the Design plan
-describes the fixed design. Later changes to the architecture get the same review.
+The design review of the plan reported ten faults, each shown by a failing
+case (R1 to R10), and a second review four more (S1 to S4). The plan was
+changed for every finding, and the Design plan describes the fixed design.
+Later changes to the architecture go through the same review.
 
 Test names are runs of the testbench (``test=NAME``), a make target, or a run
 record under ``runs/``.
@@ -161,7 +159,9 @@ record under ``runs/``.
        bit is final, so no ``tck`` edge can take the new done into its
        synchronizer before the fail bits have settled in theirs. Done and
        fail hold until the next run starts.
-     - ``test=mbist``
+     - ``test=mbist``, ``test=mbist_fail`` (failing memories in chosen
+       partitions and the wait list, with the exact fail bits read through
+       the TAP)
 
 The review also worked through the following and found them sound: the
 two-entry scoreboard against the register file's read and write edges, the
