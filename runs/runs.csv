@@ -26,3 +26,6 @@ top-13,olivine_rm,gpl_repair_off,global route,-286.3,-35128.4,20.7,-649.5,52072,
 top-14,olivine_rm,layout SDC,global route,-57.4,-804.9,21.4,-528.0,889,0.5,,8564.0,11.11,77972,6820,R8_part1,1986,4427,"flow as kept: relay region taken out"
 top-15,olivine_rm,layout SDC,global route,-60.9,-217.2,10.9,-60.9,287,0.2,,9129.5,11.84,85355,6820,,,,"repair order and gap blockages; worst ends are the scan_out bound"
 top-15,olivine_rm,layout SDC,final,23.5,0.0,14.0,-60.9,,,0,9142.6,11.86,86051,6820,,,,"routed repair before fill; constraints read again on the routed tree"
+part-12,rm_part,layout SDC,final,40.8,0.0,7.5,29.0,6438,,0,2587.5,42.76,20029,2996,,,,"first clock tree, route and GDS; chains stitched after the first placement"
+part-13,rm_part,layout SDC,final,73.3,0.0,9.7,43.4,5832,,0,2542.2,42.01,,2996,,,,"own M5 straps over the register files: IR drop 1.098 % to 0.358 %"
+part-14,rm_part,layout SDC,final,96.9,0.0,10.2,80.8,5596,,0,2559.3,42.29,19436,2996,R9,1933,3580,"stitching after global placement; whole sign-off passes (part-full-2)"
