@@ -15,11 +15,6 @@ set_max_delay 10000 -from [get_ports scan_en]
 # so its paths to the clock gates and partitions get the shift period. They
 # start in tck, and the crossing's hold exception stays in force.
 set_max_delay -ignore_clock_latency 10000 -from [get_cells {u_tap.select_scan*}]
-# A scan chain can begin with the register port's reg_clk flops, while its
-# scan_in port is timed against clk. That data moves only in shift mode,
-# so the path into reg_clk gets the shift period in place of the one-cycle
-# bound of the clk to reg_clk crossing.
-set_max_delay 10000 -from [get_ports scan_in*] -to [get_clocks reg_clk]
 
 # Scan outputs
 # The functional constraints leave setup to scan_out unchecked. In shift

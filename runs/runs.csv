@@ -29,3 +29,7 @@ top-15,olivine_rm,layout SDC,final,23.5,0.0,14.0,-60.9,,,0,9142.6,11.86,86051,68
 part-12,rm_part,layout SDC,final,40.8,0.0,7.5,29.0,6438,,0,2587.5,42.76,20029,2996,,,,"first clock tree, route and GDS; chains stitched after the first placement"
 part-13,rm_part,layout SDC,final,73.3,0.0,9.7,43.4,5832,,0,2542.2,42.01,,2996,,,,"own M5 straps over the register files: IR drop 1.098 % to 0.358 %"
 part-14,rm_part,layout SDC,final,96.9,0.0,10.2,80.8,5596,,0,2559.3,42.29,19436,2996,R9,1933,3580,"stitching after global placement; whole sign-off passes (part-full-2)"
+top-16,olivine_rm,layout SDC,global route,-97.6,-202.7,9.0,-97.6,360,,,9876.9,12.81,92160,6820,,,,"second partition views, M8 straps at a 23 um pitch from both core edges, scan_out[13:8] buffered; worst end scan_out[6]"
+top-16,olivine_rm,layout SDC,final,10.4,0.0,14.0,-97.6,,,0,9869.3,12.80,92747,6820,,,,"routed repair: 587 hold buffers, 2862 cells changed, 4771 nets routed again, 0 violations"
+top-17,olivine_rm,layout SDC,global route,-176.2,-654.1,11.7,-176.2,384,,,8946.4,11.60,85167,6820,,,,"top-16 with scan_in into reg_clk flops at the functional one-cycle bound (scratch work area); worst end scan_in[13] to u_reg.u_reg_reset.stage2 SI"
+top-17,olivine_rm,layout SDC,final,18.7,0.0,11.9,-176.2,,,0,8958.5,11.62,85904,6820,,,,"routed repair: 737 hold buffers, 2801 cells changed, 4894 nets routed again, 0 violations; scan_in[13] path +46 ps in func and bist at the slow corner"

@@ -35,7 +35,10 @@ export TOP_SOUTH_BAND      = 8.0
 export TOP_PARTITION_GAP   = 8.0
 
 # Scan chains
-export SCAN_CHAINS = 6
+# The top's own chains take their scan_out ports after global placement,
+# long after the port buffers are made, so they get one ahead of repair.
+export SCAN_CHAINS    = 6
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/common/output_buffers.tcl
 
 # TAP registers hold the test mode during the scan test, so they stay plain
 export SCAN_EXCLUDE = u_tap.*

@@ -14,7 +14,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.072 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+
+# Place the outer M8 straps 1.9 um inside the core, VSS at the south edge
+# and VDD at the north. The M7 and M9 straps end at their net's outer M8
+# strap, and at a 25 um pitch VSS's missed the south band and the top 13 um.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 23.0 -offset 1.9
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
