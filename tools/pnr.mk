@@ -5,11 +5,13 @@ PNR_EXE     := /usr/local/bin/laypnr
 PNR_THREADS ?= 4
 FLOW_HOME   ?= /opt/orfs/flow
 
-# Synthesis outputs; a trial netlist can be given on the command line
-PNR_NETLIST_rm_part    ?= $(PNR_ROOT)/build/synth/rm_part/rm_part.v
-PNR_SDC_rm_part        ?= $(PNR_ROOT)/build/synth/rm_part/rm_part.sdc
-PNR_NETLIST_olivine_rm ?= $(PNR_ROOT)/build/synth/olivine_rm/olivine_rm.v
-PNR_SDC_olivine_rm     ?= $(PNR_ROOT)/build/synth/olivine_rm/olivine_rm.sdc
+# Synthesis outputs; a trial netlist can be given on the command line. The
+# paths are the synthesis include's own targets, so that a changed layout
+# constraint file is copied again before the layout starts.
+PNR_NETLIST_rm_part    ?= build/synth/rm_part/rm_part.v
+PNR_SDC_rm_part        ?= build/synth/rm_part/rm_part.sdc
+PNR_NETLIST_olivine_rm ?= build/synth/olivine_rm/olivine_rm.v
+PNR_SDC_olivine_rm     ?= build/synth/olivine_rm/olivine_rm.sdc
 
 pnr_work    = $(PNR_ROOT)/build/pnr/$(1)
 PNR_VARIANT_rm_part    ?= base
@@ -110,8 +112,11 @@ pnr-$(1)-route: pnr-$(1)-grt
 pnr-$(1)-final: pnr-$(1)-route
 	$(call pnr_flow,$(1)) $(call pnr_logs,$(1))/6_report.log $(call pnr_results,$(1))/6_final.sdc
 
+# A hardened block's vias get its name as a prefix, or the parent's merge
+# would draw them with the parent's vias of the same names
 pnr-$(1)-gds: pnr-$(1)-final
 	$(call pnr_flow,$(1)) gds
+	$(if $(filter rm_part,$(1)),python3 $(PNR_ROOT)/scripts/gds_unique.py $(call pnr_results,$(1))/6_final.gds $(1))
 
 # Draw a stage (default the placement) at four times the size the picture
 # keeps, since the viewer leaves out cells smaller than a pixel
