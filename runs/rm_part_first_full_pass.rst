@@ -2,9 +2,11 @@ Partition to GDS and sign-off
 =============================
 
 The partition went from its placed trial netlist to GDS in three runs
-(part-12 to part-14) and two whole sign-off runs. The second,
-part-full-2 on the layout of part-14, reads SIGNOFF PASS. Its check lines
-are in ``runs/signoff/rm_part.txt`` and its figures in ``runs/signoff.csv``.
+(part-12 to part-14) and three whole sign-off runs. The second,
+part-full-2 on the layout of part-14, read SIGNOFF PASS. Its vias were then
+renamed in the GDS (see below), and part-full-3 on that GDS passes again
+with the same figures. Its check lines are in ``runs/signoff/rm_part.txt``
+and its figures in ``runs/signoff.csv``.
 
 First whole run
 ---------------
@@ -77,6 +79,16 @@ Results
    * - Power (workload)
      - 45.9 mW
      - 45.8 mW
+
+Via names in the GDS
+--------------------
+
+The top's first whole run failed lvs on ``rm_part is not drawn as in its
+library``. The partition's GDS and the top's each hold a via cell named
+``VIA_VIA45_1_2_58_58``, made by the grid generator with other enclosures
+(0.184 um high in the partition, 0.384 um at the top), and the merge of the
+top's GDS kept only the top's. The partition's own vias now carry the
+prefix ``rm_part_`` in its GDS (``scripts/gds_unique.py``, 15 cells).
 
 The partition's utilization stays under the planned 53 %, because it has
 19,436 cells against the planned 24,000. Either a lower outline (about 204
