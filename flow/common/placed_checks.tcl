@@ -40,7 +40,10 @@ verdict [expr {[llength $empty_queries] == 0}] \
 
 # Find unconstrained endpoints, unclocked registers and loops
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints }
-set setup_lines [split [string trim $setup_text] "\n"]
+# Leave out the fast corner's notes on XOR and XNOR arcs that its library
+# lacks (STA-1122), which say nothing of the constraints
+set setup_lines [lsearch -all -inline -not [split [string trim $setup_text] "\n"] {*STA-1122*}]
+set setup_text [join $setup_lines "\n"]
 foreach line [lrange $setup_lines 0 9] {
   puts "      $line"
 }
