@@ -19,4 +19,4 @@ ci-equiv-placed:
 	CI_ODB=$(call pnr_results,rm_part)/3_place.odb CI_NETLIST=$(CI_PLACED_NETLIST) \
 	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(call pnr_work,rm_part)/write_netlist.tcl
 	$(MAKE) --no-print-directory equiv-rm_part EQ_NETLIST=$(CI_PLACED_NETLIST) \
-	  EQ_DIR=build/eqcheck-placed EQ_CONSTANTS="scan_en: 0"
+	  EQ_DIR=build/eqcheck-placed EQ_CONSTANTS="scan_en: 0" EQ_REMOVE_PORTS=scan_out

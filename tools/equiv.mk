@@ -1,11 +1,14 @@
 # Equivalence of each synthesized level with eqcheck
 #
 # make equiv                 both levels
-# make equiv-rm_part         one level; EQ_NETLIST=FILE checks another netlist
+# make equiv-rm_part         one level; EQ_NETLIST=FILE checks another netlist,
+#                            EQ_REMOVE_PORTS takes outputs that scan stitching drives
+#                            off the reference and off the netlist's copy
 
 EQ_DIR ?= build/eqcheck
 EQ_WALL_S ?= 3600
 EQ_CONSTANTS ?=
+EQ_REMOVE_PORTS ?=
 
 rm_part_CLOCKS := clk
 olivine_rm_CLOCKS := clk reg_clk tck
@@ -22,9 +25,10 @@ equiv-$(1): $(SYNTH_DIR)/$(1)/$(1).v
 	rm -rf $(EQ_DIR)/$(1)
 	mkdir -p $(EQ_DIR)/$(1)/inputs
 	cp $$(EQ_NETLIST) $(EQ_DIR)/$(1)/inputs/$(1).v
+	$$(if $$(EQ_REMOVE_PORTS),python3 tools/eq_strip_ports.py $(EQ_DIR)/$(1)/inputs/$(1).v $(1) $$(EQ_REMOVE_PORTS))
 	cp -r $(SYNTH_DIR)/$(1)/stages $(EQ_DIR)/$(1)/inputs/stages
 	gatesyn ref --top $(1) $$(addprefix --lib ,$$(EQ_LIBS)) $$(addprefix --blackbox ,$$($(1)_BLACKBOXES)) \
-	  $$(addprefix -G ,$$($(1)_PARAMS)) --findings $(EQ_DIR)/$(1)/findings.txt \
+	  $$(addprefix -G ,$$($(1)_PARAMS)) $$(addprefix --remove-port ,$$(EQ_REMOVE_PORTS)) --findings $(EQ_DIR)/$(1)/findings.txt \
 	  -o $(EQ_DIR)/$(1)/inputs/reference.v $$($(1)_FILES)
 	EQ_CONSTANTS="$$(EQ_CONSTANTS)" tools/eqcheck_job.sh $(1) "$$($(1)_CLOCKS)" $(EQ_WALL_S) $$(EQ_LIBS) > $(EQ_DIR)/$(1)/job.yaml
 	cd $$$$(realpath $(EQ_DIR)/$(1)) && eqcheck --config job.yaml
