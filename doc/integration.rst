@@ -12,8 +12,9 @@ clock, reset, test and power the block.
 Hand-off views
 --------------
 
-The Makefile builds the views of both levels from the repository. You need
-the top's views to place and time the block in the chip, and the partition's
+``make views`` builds both levels from the repository to GDS and collects
+their views in ``build/views/LEVEL/``, with a list of checksums. You need the
+top's views to place and time the block in the chip, and the partition's
 views only for flat timing across the hierarchy.
 
 .. list-table::
@@ -24,29 +25,33 @@ views only for flat timing across the hierarchy.
      - ``olivine_rm``
      - ``rm_part``
    * - GDS
-     - merged with the four partitions
-     - for the partition alone
+     - ``olivine_rm.gds``, merged with the four partitions
+     - ``rm_part.gds``, whose own vias carry the prefix ``rm_part_``
    * - LEF abstract
-     - outline, pins, blockages up to M9
-     - outline, pins, blockages up to M6
+     - ``olivine_rm.lef``: outline, pins, blockages up to M9
+     - ``rm_part.lef``: outline, pins, blockages up to M6
    * - Liberty timing model
-     - slow and fast corners
-     - slow and fast corners
+     - ``olivine_rm_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``rm_part_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - Verilog netlist
-     - with ``u_part0`` to ``u_part3`` as instances of ``rm_part``
-     - one netlist for all four placements
+     - ``olivine_rm.v``, with ``u_part0`` to ``u_part3`` as instances of
+       ``rm_part``
+     - ``rm_part.v``, one netlist for all four placements
    * - SPEF
-     - the top's own routing
-     - one partition, valid for all four
+     - ``olivine_rm.spef``, the top's own routing
+     - ``rm_part.spef``, one partition, valid for all four
    * - SDC
-     - one file per mode (``func``, ``shift``, ``bist``)
-     - one file per mode
+     - ``constraints/`` with one file per mode (``func``, ``shift``,
+       ``bist``), and the layout's own in ``olivine_rm.sdc``
+     - the same for the partition
    * - scan chain definitions
-     - the 14 chains, with their order, length and lockup latches
-     - the 8 chains of one partition
-   * - BIST simulation
-     - the BIST run of the testbench on the final netlist
-     -
+     - ``olivine_rm_scan_chains.json``: the 14 chains with their order,
+       length, inversions and lockup latches
+     - ``rm_part_scan_chains.json``: the 8 chains of one partition
+
+Each Liberty model is written in a session with only its own corner loaded,
+from constraints without driving cells, so that its clock-to-output is that
+corner's and holds no driver delay.
 
 The SRAM macros have typical timing views only (0.7 V, 25 C). Every timing
 figure through a macro, in the block's own sign-off and in the Liberty models
