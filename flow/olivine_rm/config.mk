@@ -64,6 +64,11 @@ export ROUTE_SETUP_MARGIN      = 20
 # Hold at the ports counts from the register nearest the mean clock
 # arrival, which the routed tree moves, so the routes are extracted and
 # the constraints read again before the cells are filled in.
+# Detailed route
+# The three M2 shorts that the common clean-up left at the top lay between
+# nets of neighbouring cells, so the top routes their neighbours again too.
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_faults.tcl
+
 export PRE_FILLCELL_TCL = $(TOP_DIR)/route_eco.tcl
 export ECO_HOLD_MARGIN  = 8
 export ECO_SETUP_MARGIN = 10

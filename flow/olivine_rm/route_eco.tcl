@@ -2,6 +2,9 @@
 
 set block [ord::get_db_block]
 
+# Clear the router's last shorts first, since extraction refuses them
+source $::env(FLOW_ROOT)/olivine_rm/route_shorts.tcl
+
 # Time the extracted routes
 # The constraints are read again so that the port budgets count from the
 # mean clock arrival of the routed tree, as at sign-off, and the routes
