@@ -56,6 +56,7 @@ PNR_TOOL_HOOKS_olivine_rm = PRE_GLOBAL_ROUTE_TCL=$(PNR_ROOT)/tools/pnr_grt.tcl
 # Files that hooks source, by the first stage that reads them
 PNR_SOURCED = floorplan=$(PNR_ROOT)/flow/common/pin_spread.tcl \
   floorplan=$(PNR_ROOT)/flow/common/pin_access.tcl cts=$(PNR_ROOT)/flow/common/figures.tcl
+PNR_SOURCED_olivine_rm = fill=$(PNR_ROOT)/flow/olivine_rm/route_shorts.tcl
 
 # The partition's abstract and corner views feed the top
 PNR_VIEWS_rm_part    :=
@@ -83,7 +84,7 @@ pnr-$(1)-restart: pnr-$(1)-netlist
 	@mkdir -p $(call pnr_results,$(1))
 	@$(call pnr_flow,$(1)) vars > /dev/null
 	@python3 $(PNR_ROOT)/flow/common/restart.py $(call pnr_objects,$(1))/vars.sh \
-	  $(call pnr_results,$(1)) $(PNR_ROOT) $(addprefix --extra ,$(PNR_SOURCED))
+	  $(call pnr_results,$(1)) $(PNR_ROOT) $(addprefix --extra ,$(PNR_SOURCED) $(PNR_SOURCED_$(1)))
 
 pnr-$(1)-floorplan: pnr-$(1)-restart
 	$(call pnr_flow,$(1)) floorplan
