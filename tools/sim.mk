@@ -175,7 +175,8 @@ RESET_X_TOP := olivine_rm_reset_tb
 RESET_X_BENCH := tb/reset/olivine_rm_reset_tb.sv
 RESET_X_ARGS ?=
 NETLIST ?=
-PART_NETLIST ?= build/synth/rm_part/rm_part.v
+# PART_NETLIST is shared with the scan targets, so its default stays local
+RESET_X_PART := $(or $(PART_NETLIST),build/synth/rm_part/rm_part.v)
 RESET_X_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RESET_X_KIT_FILES := $(wildcard $(RESET_X_KIT)/asap7sc7p5t_*_RVT_*.v) $(RESET_X_KIT)/empty.v
 RESET_X_NAME := $(if $(NETLIST),$(basename $(notdir $(NETLIST))),rtl)
@@ -197,11 +198,11 @@ $(RESET_X_DIR)/cells/done: $(RESET_X_KIT_FILES)
 	done; done
 	@touch $@
 
-$(RESET_X_DIR)/$(RESET_X_NAME).f: $(RESET_X_BENCH) $(SIM_RTL) $(SIM_MODELS) $(NETLIST) $(if $(NETLIST),$(PART_NETLIST) $(RESET_X_DIR)/cells/done) design.json
+$(RESET_X_DIR)/$(RESET_X_NAME).f: $(RESET_X_BENCH) $(SIM_RTL) $(SIM_MODELS) $(NETLIST) $(if $(NETLIST),$(RESET_X_PART) $(RESET_X_DIR)/cells/done) design.json
 	@mkdir -p $(@D)
-	@test -z "$(NETLIST)" || test -f "$(PART_NETLIST)" || { echo "no rm_part netlist $(PART_NETLIST)"; exit 1; }
+	@test -z "$(NETLIST)" || test -f "$(RESET_X_PART)" || { echo "no rm_part netlist $(RESET_X_PART)"; exit 1; }
 	@printf '%s\n' $(RESET_X_BENCH) > $@
-	@printf '%s\n' $(if $(NETLIST),$(NETLIST) $(PART_NETLIST) $(filter-out %/ICGx1_ASAP7_75t_R.v,$(SIM_MODELS)) \
+	@printf '%s\n' $(if $(NETLIST),$(NETLIST) $(RESET_X_PART) $(filter-out %/ICGx1_ASAP7_75t_R.v,$(SIM_MODELS)) \
 	  $(RESET_X_KIT_FILES) $(wildcard $(RESET_X_DIR)/cells/*.v),$(SIM_RTL) $(SIM_MODELS)) >> $@
 
 reset-x: $(RESET_X_DIR)/$(RESET_X_NAME).f
