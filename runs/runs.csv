@@ -33,3 +33,5 @@ top-16,olivine_rm,layout SDC,global route,-97.6,-202.7,9.0,-97.6,360,,,9876.9,12
 top-16,olivine_rm,layout SDC,final,10.4,0.0,14.0,-97.6,,,0,9869.3,12.80,92747,6820,,,,"routed repair: 587 hold buffers, 2862 cells changed, 4771 nets routed again, 0 violations"
 top-17,olivine_rm,layout SDC,global route,-176.2,-654.1,11.7,-176.2,384,,,8946.4,11.60,85167,6820,,,,"top-16 with scan_in into reg_clk flops at the functional one-cycle bound (scratch work area); worst end scan_in[13] to u_reg.u_reg_reset.stage2 SI"
 top-17,olivine_rm,layout SDC,final,18.7,0.0,11.9,-176.2,,,0,8958.5,11.62,85904,6820,,,,"routed repair: 737 hold buffers, 2801 cells changed, 4894 nets routed again, 0 violations; scan_in[13] path +46 ps in func and bist at the slow corner"
+top-18,olivine_rm,layout SDC,global route,-104.1,-527.0,10.7,-104.1,,,,9509.1,12.33,90043,6820,,,,"synthesis against the routed partition's views; partition vias prefixed in its GDS"
+top-18,olivine_rm,layout SDC,final,-9.0,-9.0,11.6,-104.1,,,0,9525.3,12.35,90494,6820,,,,"last M2 short cleared before extraction (AO332 sized up, two sites of room); whole sign-off top-full-2"
