@@ -243,9 +243,9 @@ if {$parasitics eq "spef"} {
   foreach name [lrange [concat $loaded $partial] 0 9] {
     say "      not annotated: $name"
   }
-  verdict [expr {![llength $loaded]}] parasitics \
+  verdict [expr {![llength $loaded]}] annotation \
     "[llength $loaded] loaded nets without parasitics ([llength $bare] drivers in all, unloaded ones aside)"
-  verdict [expr {![llength $partial]}] parasitics "[llength $partial] nets with parasitics in part only"
+  verdict [expr {![llength $partial]}] partial "[llength $partial] nets with parasitics in part only"
 }
 
 # Find endpoints that no constraint reaches. The timer also lists those
