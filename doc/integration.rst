@@ -260,29 +260,29 @@ Power
 -----
 
 The block takes VDD and VSS from the chip's bumps, which must lie on a 50 um
-grid over the whole strip, alternating VDD and VSS, and land on the block's M9
-straps. The straps and their offsets are in the LEF abstract and the GDS. The
-block has no pads and no other supply.
+grid over the whole strip, alternating VDD and VSS in a checkerboard, and
+land on the block's M9 straps. The strip is only three bumps tall, so a
+checkerboard keeps each rail's bumps 50 um apart along it, where columns
+would leave 100 um. The block's sign-off feeds each bump along the strap of
+its net under a 16 um pad; ``scripts/bumps.py`` lists those points from the
+top's DEF. The straps and their offsets are in the LEF abstract and the GDS.
+The block has no pads and no other supply.
 
 The block's static IR drop budget is 3% per rail at 1.25 times its peak
 workload, within the block, from the bumps to the cells. Your package and bump
 drop is outside that budget. The peak workload runs both ports at full rate,
 each on one ring of its own partition, alternating 8-entry ``PUT`` and ``GET``.
 
-Not done yet
-------------
+Open items
+----------
 
-Both levels are synthesized and placed, and have had a first global route.
-The following is not yet done or not yet measured, and the run records and
-the README's results table take it up:
+Both levels are routed to GDS. The partition is signed off; the README's
+status section and ``signoff/pending`` list what is open at the top, with
+its figures. These hold for every release of this pass:
 
 * ``LANES`` is 8, the largest value, and the ``BLOCK_ID`` register reports it.
-* Clock trees, detailed routing, GDS and sign-off have not been run, so the
-  hand-off views above, the IR drop and the final timing do not exist yet.
-  The partition's abstract and timing views exist only as written from its
-  placed database, for placing the top.
-* Every timing and power figure in the Design plan is a derivation or an
-  estimate, and the figures through the SRAM macros stay estimates, because
-  the macros have typical views only.
-* The scan flops are in place, but the chains are not yet stitched, so their
-  lengths and the scan shift simulation are still to come.
+* The figures through the SRAM macros are estimates, because the macros
+  have typical views only.
+* The partition's utilization is 42.3 % against the planned 53 %, because
+  it has fewer cells than planned. Its outline is the planned one, so the
+  top's floorplan is unchanged.
