@@ -109,7 +109,9 @@ Whole sign-off run
 ------------------
 
 top-full-2 ran on top-18 with 12 cores. Its check lines are in
-``runs/signoff/olivine_rm.txt``. Setup slack is +94.0 ps at the slow
+``runs/signoff/olivine_rm.txt``. It was still running when this pass
+ended: clocks, sdc, constrained, exceptions, power, ir, levels and record
+had not reported, so the top's drop from the bumps is not measured. Setup slack is +94.0 ps at the slow
 corner and hold slack +11.1 ps at the fast corner, every mode, and lvs
 passes now that the partition's vias have names of their own. The DRC deck
 breaks four rules at the top, which stock blocks do not::
