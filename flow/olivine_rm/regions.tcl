@@ -1,5 +1,8 @@
 # Top regions
 
+# Narrow the supply via pads that the grid left even
+source $::env(FLOW_ROOT)/common/pdn_pads.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -1,5 +1,8 @@
 # Partition channel regions
 
+# Narrow the supply via pads that the grid left even
+source $::env(FLOW_ROOT)/common/pdn_pads.tcl
+
 # Each bank's lane select and test mux, the cone in front of its inputs,
 # is kept in the channel at the bank's pin edge. Logic that feeds several
 # banks stays free.

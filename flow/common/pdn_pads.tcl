@@ -1,0 +1,79 @@
+# Supply via pads
+
+# The rules M4.W.3 to M7.W.3 forbid a wire as wide as an even multiple of
+# its layer's least width. The grid generator sizes a via's pad to the pin
+# below it, so the register files' 96 nm supply pins get 96 nm pads on M4.
+# Such a via is drawn again with that pad one least width narrower, which
+# keeps it inside the pin and the cuts enclosed.
+proc pdn_pads_odd {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set least [dict create M4 24 M5 24 M6 32 M7 32]
+  set redrawn [dict create]
+
+  # Draw each via with an even pad again
+  foreach via [$block getVias] {
+    set boxes {}
+    set even 0
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      set shape [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$layer ne "NULL" && [dict exists $least [$layer getName]]} {
+        set unit [expr {[dict get $least [$layer getName]] * $dbu / 1000}]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set across [expr {$horizontal ? [$box getDY] : [$box getDX]}]
+        if {$across % (2 * $unit) == 0} {
+          lassign $shape layer x0 y0 x1 y1
+          set half [expr {$unit / 2}]
+          if {$horizontal} {
+            set shape [list $layer $x0 [expr {$y0 + $half}] $x1 [expr {$y1 - $half}]]
+          } else {
+            set shape [list $layer [expr {$x0 + $half}] $y0 [expr {$x1 - $half}] $y1]
+          }
+          utl::info FLW 971 "[$via getName]: [$layer getName] pad of [expr {$across / double($dbu)}] um drawn\
+            [expr {($across - $unit) / double($dbu)}] um wide"
+          set even 1
+        }
+      }
+      lappend boxes $shape
+    }
+    if {!$even} {
+      continue
+    }
+    set odd [odb::dbVia_create $block "[$via getName]_odd"]
+    foreach shape $boxes {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ne "NULL"} {
+        odb::dbBox_create $odd $layer $x0 $y0 $x1 $y1
+      }
+    }
+    dict set redrawn [$via getName] $odd
+  }
+
+  # Put the new vias in place of the old ones
+  set placed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || ![dict exists $redrawn [$via getName]]} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        set type [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire [dict get $redrawn [$via getName]] $x $y $type
+        incr placed
+      }
+    }
+  }
+  utl::info FLW 972 "[dict size $redrawn] supply vias drawn with odd pads, $placed placed"
+}
+
+pdn_pads_odd
