@@ -54,7 +54,7 @@ pnr_def = ODB_FILE=$(call pnr_results,$(1))/$(2).odb DEF_FILE=$(call pnr_results
 PNR_TOOL_HOOKS_olivine_rm = PRE_GLOBAL_ROUTE_TCL=$(PNR_ROOT)/tools/pnr_grt.tcl
 
 # Files that hooks source, by the first stage that reads them
-PNR_SOURCED = floorplan=$(PNR_ROOT)/flow/common/pin_spread.tcl \
+PNR_SOURCED = floorplan=$(PNR_ROOT)/flow/common/pin_spread.tcl floorplan=$(PNR_ROOT)/flow/common/pdn_pads.tcl \
   floorplan=$(PNR_ROOT)/flow/common/pin_access.tcl cts=$(PNR_ROOT)/flow/common/figures.tcl
 PNR_SOURCED_olivine_rm = fill=$(PNR_ROOT)/flow/olivine_rm/route_shorts.tcl
 
