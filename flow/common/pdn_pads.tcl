@@ -4,7 +4,8 @@
 # its layer's least width. The grid generator sizes a via's pad to the pin
 # below it, so the register files' 96 nm supply pins get 96 nm pads on M4.
 # Such a via is drawn again with that pad one least width narrower, which
-# keeps it inside the pin and the cuts enclosed.
+# keeps it inside the pin. A pad that its cuts fill is left: in a stack,
+# the wider pads of the layers' other vias cover it.
 proc pdn_pads_odd {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -13,6 +14,13 @@ proc pdn_pads_odd {} {
 
   # Draw each via with an even pad again
   foreach via [$block getVias] {
+    set cuts {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+        lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
     set boxes {}
     set even 0
     foreach box [$via getBoxes] {
@@ -26,13 +34,26 @@ proc pdn_pads_odd {} {
           lassign $shape layer x0 y0 x1 y1
           set half [expr {$unit / 2}]
           if {$horizontal} {
-            set shape [list $layer $x0 [expr {$y0 + $half}] $x1 [expr {$y1 - $half}]]
+            set narrow [list $layer $x0 [expr {$y0 + $half}] $x1 [expr {$y1 - $half}]]
           } else {
-            set shape [list $layer [expr {$x0 + $half}] $y0 [expr {$x1 - $half}] $y1]
+            set narrow [list $layer [expr {$x0 + $half}] $y0 [expr {$x1 - $half}] $y1]
           }
-          utl::info FLW 971 "[$via getName]: [$layer getName] pad of [expr {$across / double($dbu)}] um drawn\
-            [expr {($across - $unit) / double($dbu)}] um wide"
-          set even 1
+          lassign $narrow - nx0 ny0 nx1 ny1
+          set inside 1
+          foreach cut $cuts {
+            lassign $cut cx0 cy0 cx1 cy1
+            if {$cx0 < $nx0 || $cy0 < $ny0 || $cx1 > $nx1 || $cy1 > $ny1} {
+              set inside 0
+            }
+          }
+          set size "[$layer getName] pad of [expr {$across / double($dbu)}] um"
+          if {$inside} {
+            set shape $narrow
+            set even 1
+            utl::info FLW 965 "[$via getName]: $size drawn [expr {($across - $unit) / double($dbu)}] um wide"
+          } else {
+            utl::info FLW 966 "[$via getName]: $size left, since its cuts fill it"
+          }
         }
       }
       lappend boxes $shape
@@ -73,7 +94,7 @@ proc pdn_pads_odd {} {
       }
     }
   }
-  utl::info FLW 972 "[dict size $redrawn] supply vias drawn with odd pads, $placed placed"
+  utl::info FLW 967 "[dict size $redrawn] supply vias drawn with odd pads, $placed placed"
 }
 
 pdn_pads_odd
