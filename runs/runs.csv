@@ -35,3 +35,6 @@ top-17,olivine_rm,layout SDC,global route,-176.2,-654.1,11.7,-176.2,384,,,8946.4
 top-17,olivine_rm,layout SDC,final,18.7,0.0,11.9,-176.2,,,0,8958.5,11.62,85904,6820,,,,"routed repair: 737 hold buffers, 2801 cells changed, 4894 nets routed again, 0 violations; scan_in[13] path +46 ps in func and bist at the slow corner"
 top-18,olivine_rm,layout SDC,global route,-104.1,-527.0,10.7,-104.1,,,,9509.1,12.33,90043,6820,,,,"synthesis against the routed partition's views; partition vias prefixed in its GDS"
 top-18,olivine_rm,layout SDC,final,-9.0,-9.0,11.6,-104.1,,,0,9525.3,12.35,90494,6820,,,,"last M2 short cleared before extraction (AO332 sized up, two sites of room); whole sign-off top-full-2"
+part-15,rm_part,layout SDC,final,96.9,0.0,10.2,80.8,,,0,2559.3,42.29,19436,2996,,,,"part-14 again with 72 nm M4 pads on the register files' supply vias (M4.W.3); same figures; whole sign-off passes (part-full-4)"
+top-19,olivine_rm,layout SDC,global route,-57.3,-88.6,11.5,-57.3,,,,9298.0,12.06,87824,6820,,,,"grid via stacks from M3 and M5 to M8 kept to five rows, odd via pads; against part-15's views"
+top-19,olivine_rm,layout SDC,final,72.1,0.0,13.9,-57.3,,,0,9320.9,12.09,88680,6820,,,,"routed repair: 2944 cells changed, 5122 nets routed again, 0 violations; whole sign-off top-full-4"
