@@ -63,17 +63,29 @@ PNR_VIEWS_rm_part    :=
 PNR_VIEWS_olivine_rm  = $(PNR_PART_VIEWS)/rm_part.lef $(PNR_PART_VIEWS)/rm_part_slow.lib \
   $(PNR_PART_VIEWS)/rm_part_fast.lib
 
+# The top is synthesized against the routed partition's slow view, which
+# synthesis finds only if it exists when make reads the makefiles. So the
+# top's netlist is made in a make of its own once the views are built; the
+# copy into the flow is made again only when its content changes.
+PNR_NETLIST_PREREQS_rm_part    = $(PNR_NETLIST_rm_part) $(PNR_SDC_rm_part)
+PNR_NETLIST_PREREQS_olivine_rm = pnr-olivine_rm-synth
+
+.PHONY: pnr-olivine_rm-synth
+pnr-olivine_rm-synth: pnr-rm_part-views
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(PNR_NETLIST_olivine_rm) $(PNR_SDC_olivine_rm)
+
 define pnr_level
 .PHONY: pnr-$(1)-netlist pnr-$(1)-restart pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-placed-route \
   pnr-$(1)-cts pnr-$(1)-grt pnr-$(1)-route pnr-$(1)-final pnr-$(1)-gds pnr-$(1)-image pnr-$(1)-clean
 
 pnr-$(1)-netlist: $(call pnr_results,$(1))/1_2_yosys.v
 
-$(call pnr_results,$(1))/1_2_yosys.v: $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1))
+$(call pnr_results,$(1))/1_2_yosys.v: $(PNR_NETLIST_PREREQS_$(1))
 	mkdir -p $$(@D)
-	cp $(PNR_NETLIST_$(1)) $$@
-	cp $(PNR_SDC_$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
-	rm -f $(call pnr_results,$(1))/1_synth.odb
+	if ! cmp -s $(PNR_NETLIST_$(1)) $$@ || ! cmp -s $(PNR_SDC_$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; then \
+	  cp $(PNR_NETLIST_$(1)) $$@ && \
+	  cp $(PNR_SDC_$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc && \
+	  rm -f $(call pnr_results,$(1))/1_synth.odb; fi
 
 # A change in the content of a setting, or of a hook or view that a
 # setting names, restarts the level at the first stage that reads it: the
