@@ -542,9 +542,11 @@ complete and the TAP no longer holds the ``MBIST`` instruction.
 
 Load ``MBIST`` again only after the restore has ended, which the opening of
 the command ports shows. An ``MBIST`` instruction loaded while the core is
-still being restored starts no run, and its done bit never rises. With
-``clk`` at 800 MHz and ``tck`` at 50 MHz or slower, the restore always ends
-before the TAP can load the instruction again.
+still being restored starts no run, and its done bit never rises. Note that
+the TAP can load the instruction again before the restore ends, even with
+``tck`` at 50 MHz or slower: when a run is aborted while the wake-ups already
+due are still being sent, its restore starts only after they have all been
+sent.
 
 Scan
 ----

@@ -200,6 +200,7 @@ module olivine_rm_tb;
   longint       bist_load_cycle;
   longint       bist_abort_cycle;
   longint       ready_rise_cycle;
+  bit           restore_load;
 
   // Register port
   bit           reg_traffic_on;
@@ -612,6 +613,7 @@ module olivine_rm_tb;
         fail($sformatf("command ports opened after BIST with %0d wake-ups of the restore still owed", env.sb.wakes_owed()));
       env.sb.bist_reopen(k);
       bist_stage = 0;
+      restore_load = 0;
       note_reopen(k);
     end
   endfunction
@@ -660,12 +662,21 @@ module olivine_rm_tb;
     return n;
   endfunction
 
+  function automatic int parked_among(bit [255:0] threads);
+    int n;
+    n = 0;
+    foreach (parked[t]) n += parked[t] & threads[t];
+    return n;
+  endfunction
+
   // Instruction change as the core sees it
   function automatic void note_ir(bit [3:0] instruction);
     bit [3:0] previous;
     previous = ir_loaded;
     ir_loaded = instruction;
-    if (instruction == IR_MBIST) begin
+    if (instruction == IR_MBIST && restore_load) begin
+      $display("cycle %0d: MBIST loaded during the restore", env.update_ir_cycle);
+    end else if (instruction == IR_MBIST) begin
       core_closed = 1;
       bist_stage = 1;
       bist_load_cycle = env.update_ir_cycle;
@@ -673,7 +684,7 @@ module olivine_rm_tb;
       bist_done_seen = 0;
       $display("cycle %0d: MBIST loaded", env.update_ir_cycle);
     end else if (previous == IR_MBIST) begin
-      if (!bist_done_seen) bist_abort_cycle = env.update_ir_cycle;
+      if (!bist_done_seen && !restore_load) bist_abort_cycle = env.update_ir_cycle;
       $display("cycle %0d: MBIST left%s", env.update_ir_cycle, bist_done_seen ? "" : " before done");
     end
   endfunction
@@ -1013,6 +1024,7 @@ module olivine_rm_tb;
     bist_stage = 0;
     bist_reopened = 0;
     bist_abort_cycle = -1;
+    restore_load = 0;
     reg_traffic_on = 0;
     reg_traffic_done = 1;
     reg_ack_before = 0;
@@ -1688,6 +1700,44 @@ module olivine_rm_tb;
     foreach (ring_pool[i]) reg_expect(env.ring_reg(ring_pool[i], REG_CONFIG), 0, "ring after reset");
   endtask
 
+  // Core reset with no traffic after a PUT that woke its ring. The PUT is
+  // the last command of its partition, so a command replayed when the
+  // partition leaves reset would send the wake-up again.
+  task automatic reset_after_wake();
+    int ring;
+    int thread;
+    int earlier;
+    ring = 1;
+    while (ring inside {ring_pool} || ring inside {dead_rings}) ring += 4;
+    thread = 140;
+    config_ring(ring, 40, 1, 1);
+    exec(1, ring, OP_GET, 1, thread, ST_PARKED);
+    exec(0, ring, OP_PUT, 1, 10, ST_OK);
+    wait_wake(thread);
+    earlier = wakes_seen[thread];
+
+    // Drop rst_n with the ports idle
+    clocks(4);
+    rst_n = 1'b0;
+    reset_fall_cycle = cyc;
+    reset_stage = 1;
+    core_closed = 1;
+    env.sb.core_reset_start();
+    $display("cycle %0d: rst_n falls after the wake-up of thread 0x%02h on ring %0d", cyc, thread, ring);
+    clocks(8);
+    rst_n = 1'b1;
+    reset_rise_cycle = cyc;
+    $display("cycle %0d: rst_n rises", cyc);
+    for (int waited = 0; waited < 400 && reset_stage != 0; waited++) @(negedge clk);
+    if (reset_stage != 0) fail("command ports did not open after reset");
+
+    // No wake-up crosses the reset
+    clocks(100);
+    if (wakes_seen[thread] != earlier)
+      fail($sformatf("%0d wake-ups of thread 0x%02h after the core reset", wakes_seen[thread] - earlier, thread));
+    reg_expect(env.ring_reg(ring, REG_WAITER), 0, "waiter after reset");
+  endtask
+
   task automatic test_reset_core();
     build_ring_pool(4, 16);
     start_random(65, 65, 0);
@@ -1707,6 +1757,7 @@ module olivine_rm_tb;
     stop_random();
     read_back_pool();
     release_parked();
+    reset_after_wake();
   endtask
 
   // Register reset in mid-access
@@ -1824,9 +1875,9 @@ module olivine_rm_tb;
   endtask
 
   // MBIST loaded in mid-traffic; commands held on both ports
-  task automatic enter_bist(int hold_ring, output rm_command first [2]);
+  task automatic enter_bist(int hold_ring, int traffic, output rm_command first [2]);
     start_random(55, 55, 0);
-    clocks(200);
+    clocks(traffic);
     $display("%0d threads parked before BIST", parked_count());
     tap_ir(IR_MBIST);
 
@@ -1865,7 +1916,7 @@ module olivine_rm_tb;
     tap_idcode("after SCAN");
     build_ring_pool(4, 16);
     park_threads();
-    enter_bist(dead_rings[0], first);
+    enter_bist(dead_rings[0], 200, first);
     bist_wait_done();
     $display("FIGURE bist_cycles %0d", bist_cycles);
     tap_ir(IR_IDCODE);
@@ -1873,17 +1924,70 @@ module olivine_rm_tb;
     tap_idcode("after BIST");
   endtask
 
-  // Runs ended by another instruction, by done, and by a core reset
+  // MBIST left while a long list of wake-ups drains, so that the run is
+  // aborted before it starts, and loaded again during the restore that
+  // follows. That load starts no run.
+  task automatic reload_in_restore(int hold_ring, output rm_command first [2]);
+    int ring;
+    bit [255:0] listed;
+    bit [63:0] value;
+    bit out;
+    longint loaded;
+    int reads;
+
+    // Park the free threads on one ring, then wake them with one PUT
+    ring = free_ring();
+    foreach (parked[t]) listed[t] = !parked[t];
+    park_many(ring, 0);
+    offer(env.make(0, ring, OP_PUT, 8, 102));
+    enter_bist(hold_ring, 0, first);
+    tap_ir(IR_IDCODE);
+    if (parked_among(listed) == 0) fail("wake-ups drained before MBIST was left");
+    $display("cycle %0d: %0d wake-ups of ring %0d still to send", cyc, parked_among(listed), ring);
+
+    // Shift MBIST in and hold it in Pause-IR until the list is woken
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < 4; i++) tap_step(i == 3, IR_MBIST[i], out);
+    tap_step(0, 0, out);
+    for (int waited = 0; waited < 200 && parked_among(listed) > 0; waited++) tap_step(0, 0, out);
+    if (parked_among(listed) > 0) fail($sformatf("%0d threads of ring %0d never woken", parked_among(listed), ring));
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    restore_load = 1;
+    note_ir(IR_MBIST);
+    tap_step(0, 0, out);
+    if (bist_stage != 3 || env.sb.wakes_owed() == 0) fail("MBIST loaded again after the restore had ended");
+
+    // Poll the status for as long as a run may take
+    loaded = env.update_ir_cycle;
+    reads = 0;
+    while (cyc - loaded < 20000) begin
+      tap_dr(6, 64'h0, value);
+      reads++;
+      if (value[0]) begin
+        fail($sformatf("BIST status 0b%06b after MBIST was loaded during the restore", value[5:0]));
+        break;
+      end
+    end
+    $display("cycle %0d: %0d status reads after the load", cyc, reads);
+  endtask
+
+  // Runs ended by another instruction, by done, by a core reset, and by
+  // another instruction before the engines start
   task automatic test_mbist_abort();
     rm_command first [2];
-    for (int run = 0; run < 3; run++) begin
+    for (int run = 0; run < 4; run++) begin
       int hold_ring;
       if (run == 1) $display("a full run after the abort");
       if (run == 2) $display("core reset during a BIST run");
+      if (run == 3) $display("MBIST left before the engines start, and loaded again during the restore");
       build_ring_pool(4, 16);
       park_threads();
       hold_ring = dead_rings[run % 2];
-      enter_bist(hold_ring, first);
+      if (run < 3) enter_bist(hold_ring, 200, first);
       case (run)
         0: begin
           tap_idle(60);
@@ -1893,7 +1997,8 @@ module olivine_rm_tb;
           bist_wait_done();
           $display("FIGURE bist_cycles %0d", bist_cycles);
         end
-        default: core_reset_in_bist();
+        2: core_reset_in_bist();
+        default: reload_in_restore(hold_ring, first);
       endcase
       tap_ir(run == 1 ? IR_BYPASS : IR_IDCODE);
       after_bist(hold_ring, first);
@@ -2004,7 +2109,7 @@ module olivine_rm_tb;
     park_ring = free_ring();
     park_threads();
     park_many(park_ring, 0);
-    enter_bist(dead_rings[0], first);
+    enter_bist(dead_rings[0], 200, first);
     tap_idle(60);
     tap_ir(IR_IDCODE);
     after_bist(dead_rings[0], first);
@@ -2014,7 +2119,7 @@ module olivine_rm_tb;
     park_ring = free_ring();
     park_threads();
     park_many(park_ring, 1);
-    enter_bist(dead_rings[1], first);
+    enter_bist(dead_rings[1], 200, first);
     bist_wait_done();
     $display("FIGURE bist_cycles %0d", bist_cycles);
     tap_ir(IR_IDCODE);
@@ -2058,7 +2163,7 @@ module olivine_rm_tb;
 
     $display("TAP reset during a BIST run");
     park_threads();
-    enter_bist(dead_rings[0], first);
+    enter_bist(dead_rings[0], 200, first);
     tap_idle(50);
     #2.2;
     trst_n = 1'b0;
