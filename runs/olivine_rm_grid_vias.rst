@@ -105,3 +105,32 @@ failed, because the four rows of the old markers stood in the pending list
 removed and the run was stopped after its slack, electrical, power and
 parasitics checks had passed, so that a whole run could start on the
 corrected list (top-full-4).
+
+Both levels were then built again from an empty build folder, at eight
+threads, and came out with the figures of part-15 and top-19 to the last
+digit (partition +96.9 ps setup, +10.2 ps hold, 19,436 cells; top +72.1 ps,
++13.9 ps, 88,680 cells). The top's whole run top-full-4 had ended without a
+verdict when its machine stopped, so both whole runs were made again on
+those layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup, hold
+     - Checks
+   * - part-full-5
+     - SIGNOFF PASS
+     - +95.6 ps, +10.2 ps
+     - 27 passed
+   * - top-full-5
+     - SIGNOFF FAIL
+     - +112.3 ps, +13.5 ps
+     - 28 passed, ir failed
+
+top-full-5 passed drc (3 of 3 items) with the pending list as
+corrected, so the via fix holds. Its ir check, which no earlier top run had
+reached, reads 15.3 % on VDD and 14.0 % on VSS against 1.6 %
+(``runs/olivine_rm_top_ir.rst``). The check lines of both runs are in
+``runs/signoff/``.
