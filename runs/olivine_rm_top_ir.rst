@@ -5,7 +5,9 @@ The top's first whole sign-off run that reached its ir check (top-full-5,
 on top-19) reads a static drop of 15.3 % on VDD and 14.0 % on VSS, against
 the limit of 1.6 %. Every other check of that run that judges the layout
 passed. This record gives the figures and their causes; the grid was not
-changed in this pass, and the two items stand in ``signoff/pending``.
+changed in this pass, and the two items stand in ``signoff/pending``. A
+run of the ir check alone on the same layout (top-ir-6, sign-off's
+``--only``) then read the same figures and showed both items as open.
 
 Figures
 -------
