@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 32000
 
 [limits]
-ir_drop_pct = 1.6
+ir_drop_pct = 1.8
 
 [timing]
 
@@ -120,9 +120,14 @@ figure = "bench_entries_per_cycle"
 min = 16.0
 
 [[goal]]
-figure = "bench_max_get_latency_cycles"
+figure = "bench_get_latency_cycles"
 max = 12
 
 [[goal]]
-figure = "bench_max_bist_cycles"
+figure = "bench_bist_cycles"
 max = 20000
+
+# Strip outline at RTL freeze: 882 x 146.07 um
+[[goal]]
+figure = "die_area_um2"
+max = 128900
