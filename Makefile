@@ -10,6 +10,7 @@ help:
 	@echo "make bench       run the testbench, every run"
 	@echo "make lanes4      run the testbench against a 4-lane build"
 	@echo "make model       run the protocol models (not in CI)"
+	@echo "make bist-gates  memory BIST through the TAP on the final netlists"
 	@echo "make place       floorplan and place both levels"
 	@echo "make check       hold the placed layouts to the floorplan and scan targets"
 	@echo "make views       build both levels to GDS and collect their hand-off views"
@@ -22,6 +23,7 @@ include tools/unit.mk
 -include tools/sim.mk
 -include tools/pnr.mk
 -include tools/scan.mk
+-include tools/bist.mk
 -include model/model.mk
 -include tools/ci.mk
 -include tools/checks.mk

@@ -2,6 +2,10 @@
 // The kit's own model ORs a write into the old word; this one stores it.
 // With +memory_fault=NAME[,NAME...] every instance below a NAME (u_part1.u_banks,
 // u_wait) reads bit 63 of its last word as 1, a stuck cell for the BIST fail runs.
+// With +memory_fault_last_read=NAME[,NAME...] every instance below a NAME flips
+// bit 0 of the read that ends 256 reads in a row with no write. In a March C-
+// run that is the last read of the last element, so the fault shows whether a
+// miscompare at the very end of the run still reaches the fail bit.
 
 module fakeram_256x64 (
     output reg  [63:0] rd_out,
@@ -52,13 +56,30 @@ module fakeram_256x64 (
     reg [8*256-1:0] fault_names;
     reg [8*256-1:0] fault_path;
     reg             fault;
+    reg             last_read_fault;
+    reg [8:0]       reads_since_write;
 
     initial begin
         fault = 1'b0;
+        last_read_fault = 1'b0;
+        reads_since_write = 9'd0;
+        $sformat(fault_path, "%m");
         if ($value$plusargs("memory_fault=%s", fault_names)) begin
-            $sformat(fault_path, "%m");
             fault = named(fault_names, fault_path);
             if (fault) $display("memory fault in %m");
+        end
+        if ($value$plusargs("memory_fault_last_read=%s", fault_names)) begin
+            last_read_fault = named(fault_names, fault_path);
+            if (last_read_fault) $display("memory fault at the last read in %m");
+        end
+    end
+
+    // Count reads since the last write, up to 256
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            reads_since_write <= 9'd0;
+        end else if (ce_in && reads_since_write != 9'd256) begin
+            reads_since_write <= reads_since_write + 9'd1;
         end
     end
 
@@ -67,7 +88,8 @@ module fakeram_256x64 (
             if (we_in) begin
                 mem[addr_in] <= wd_in;
             end
-            rd_out <= mem[addr_in] | {fault & (&addr_in), 63'd0};
+            rd_out <= (mem[addr_in] | {fault & (&addr_in), 63'd0})
+                      ^ {63'd0, last_read_fault & !we_in & (reads_since_write == 9'd255)};
         end
     end
 
