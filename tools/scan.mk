@@ -13,6 +13,8 @@ scan_netlist = $(or $(NETLIST),$(SCAN_NETLIST_$(1)))
 scan_partition = $(or $(PART_NETLIST),$(SCAN_NETLIST_rm_part))
 scan_partition_args = $(if $(filter olivine_rm,$(1)),--partition $(call scan_partition))
 scan_view = $(SCAN_DIR)/views/$(1)_scan_chains.json
+scan_tables = --def $(SCAN_DIR)/views/$(1)_scan_chains.def --rst $(SCAN_DIR)/views/$(1)_scan_chains.rst \
+  --shift-sdc constraints/$(1)_shift.sdc $(if $(filter olivine_rm,$(1)),--tap-rtl rtl/top/rm_tap.v)
 
 # Compile and run the testbench in folder $(1); the run passes on exit 0 with SCAN PASS last
 define scan_simulate
@@ -28,13 +30,14 @@ endef
 define scan_level
 .PHONY: scan-chains-$(1) scan-shift-$(1) scan-broken-shift-$(1)
 
-# Trace and check the chains, and write their definitions
+# Trace and check the chains, and write their definitions as JSON, DEF
+# and a table
 scan-chains-$(1):
 	@test -f $(call scan_netlist,$(1)) || { echo "FAIL no netlist $(call scan_netlist,$(1))"; exit 1; }
 	@$(if $(call scan_partition_args,$(1)),test -f $(call scan_partition) || { echo "FAIL no partition netlist $(call scan_partition)"; exit 1; })
 	@mkdir -p $(SCAN_DIR)/views
 	python3 scripts/scan_chains.py $(call scan_netlist,$(1)) $(call scan_partition_args,$(1)) \
-	  --output $(call scan_view,$(1))
+	  --output $(call scan_view,$(1)) $(call scan_tables,$(1))
 
 # Shift a pattern through every chain
 scan-shift-$(1): scan-chains-$(1)
