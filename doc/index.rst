@@ -14,5 +14,6 @@ the partition ``rm_part`` inside the top ``olivine_rm``.
    interface
    plan
    integration
+   scan_chains
    design_review
    models

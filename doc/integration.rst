@@ -13,45 +13,75 @@ Hand-off views
 --------------
 
 ``make views`` builds both levels from the repository to GDS and collects
-their views in ``build/views/LEVEL/``, with a list of checksums. You need the
-top's views to place and time the block in the chip, and the partition's
-views only for flat timing across the hierarchy.
+their views in ``build/views/LEVEL/``, with a list of checksums
+(``SHA256SUMS``). You need the top's views to place and time the block in the
+chip, and the partition's views only for flat timing across the hierarchy.
+Each file is copied from where the layout flow writes it, shown below for the
+top. The partition's files have the same names with ``rm_part`` and come from
+``build/pnr/rm_part/``. Its netlist and SPEF serve all four placements, and
+its own vias carry the prefix ``rm_part_`` in every GDS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 24 36 40
 
    * - View
-     - ``olivine_rm``
-     - ``rm_part``
-   * - GDS
-     - ``olivine_rm.gds``, merged with the four partitions
-     - ``rm_part.gds``, whose own vias carry the prefix ``rm_part_``
-   * - LEF abstract
-     - ``olivine_rm.lef``: outline, pins, blockages up to M9
-     - ``rm_part.lef``: outline, pins, blockages up to M6
-   * - Liberty timing model
+     - File in ``build/views/olivine_rm/``
+     - Written to
+   * - GDS, with the four partitions merged in
+     - ``olivine_rm.gds``
+     - ``build/pnr/olivine_rm/results/asap7/olivine_rm/base/6_final.gds``
+   * - LEF abstract (outline, pins, blockages up to M9; M6 for
+       ``rm_part``)
+     - ``olivine_rm.lef``
+     - ``build/pnr/olivine_rm/views/``
+   * - Liberty timing model, slow, typical and fast corner
      - ``olivine_rm_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``rm_part_slow.lib``, ``_typical.lib``, ``_fast.lib``
-   * - Verilog netlist
-     - ``olivine_rm.v``, with ``u_part0`` to ``u_part3`` as instances of
-       ``rm_part``
-     - ``rm_part.v``, one netlist for all four placements
-   * - SPEF
-     - ``olivine_rm.spef``, the top's own routing
-     - ``rm_part.spef``, one partition, valid for all four
-   * - SDC
-     - ``constraints/`` with one file per mode (``func``, ``shift``,
-       ``bist``), and the layout's own in ``olivine_rm.sdc``
-     - the same for the partition
-   * - scan chain definitions
-     - ``olivine_rm_scan_chains.json``: the 14 chains with their order,
-       length, inversions and lockup latches
-     - ``rm_part_scan_chains.json``: the 8 chains of one partition
+     - ``build/pnr/olivine_rm/views/``
+   * - Verilog netlist with the stitched scan chains, ``u_part0`` to
+       ``u_part3`` as instances of ``rm_part``
+     - ``olivine_rm.v``
+     - ``.../base/6_final.v``
+   * - SPEF of the level's own routing, for every corner
+     - ``olivine_rm.spef``
+     - ``.../base/6_final.spef``
+   * - SDC of each mode, and the layout's own
+     - ``constraints/olivine_rm_func.sdc``, ``_shift.sdc``, ``_bist.sdc``,
+       and ``olivine_rm.sdc``
+     - ``constraints/``, and ``.../base/6_final.sdc``
+   * - scan chain definitions: JSON, DEF ``SCANCHAINS`` and a table
+     - ``olivine_rm_scan_chains.json``, ``.def``, ``.rst``
+     - ``build/scan/views/``
 
-Each Liberty model is written in a session with only its own corner loaded,
-from constraints without driving cells, so that its clock-to-output is that
-corner's and holds no driver delay.
+Each Liberty model is written in a layout session of its own, with only its
+corner's libraries loaded, from constraints without the driving cells, so
+that its clock-to-output is that corner's and holds no driver delay. The slow
+session also writes the abstract. The sessions log to ``views_slow.log``,
+``views_typical.log`` and ``views_fast.log`` in
+``build/pnr/LEVEL/logs/asap7/LEVEL/base/``. The top's models are written
+against its functional constraints, and the partition's against its layout
+constraints, which the top's layout reads.
+
+The top's model carries each port budget as arcs at the port registers:
+setup and hold against ``clk``, ``reg_clk`` or ``tck`` at the inputs, and
+clock to output at the outputs (from the falling edge of ``tck`` for
+``tdo``). The values are the block's own delays measured from its clock pin,
+clock insertion included, so your timer checks the budget split against the
+real layout. The model's minimum and maximum clock tree path arcs give the
+insertion delay to balance your tree against. Five pins have no arcs:
+``scan_en``, which the functional constraints hold at 0, the unread
+``reg_addr[1:0]``, and ``wakea_thread[7]`` and ``wakeb_thread[7]``, which are
+constant.
+
+The kit's extraction rules hold a single model, so the routing is extracted
+once and the same SPEF serves the slow, typical and fast corners.
+
+``make views`` checks what it collects. The top's GDS must hold the
+partition's layout four times, drawn as in the partition's own GDS, and
+``make views-reload`` reads each abstract and Liberty model into a fresh
+timer session and fails if a file cannot be read, if the abstract and the
+model disagree on the pins, or if the model has no arcs. The chains are listed
+in the Scan chains page.
 
 The SRAM macros have typical timing views only (0.7 V, 25 C). Every timing
 figure through a macro, in the block's own sign-off and in the Liberty models
@@ -217,18 +247,25 @@ Scan test
 ---------
 
 The block has 14 scan chains. Chains 0 to 7 pass through ``u_part0`` to
-``u_part3`` in series, and chains 8 to 13 run through the top. The chain
-definitions give the order and length of every chain.
+``u_part3`` in series, and chains 8 to 13 run through the top. The Scan
+chains page, which ``make scan-chains-doc`` writes from the final netlists,
+gives the length, first and last flop, lockup latches, shift edges and
+inversion of every chain, and ``olivine_rm_scan_chains.def`` among the views
+gives their order in DEF.
 
-#. Load the ``SCAN`` instruction through the TAP. It sets test mode, which
-   enables every clock gate, and it stays loaded through the scan test
+#. Load the ``SCAN`` instruction (0b0100) through the TAP. It sets test mode,
+   which enables every clock gate, and it stays loaded through the scan test
    because the TAP registers are not on the chains.
-#. Shift with ``scan_en`` high and ``clk`` and ``reg_clk`` at up to 100 MHz.
-   The chains cross from ``reg_clk`` to ``clk`` flops and between partitions
-   through lockup latches.
+#. Shift with ``scan_en`` high and ``clk`` and ``reg_clk`` at up to 100 MHz
+   (10 ns). The chains cross from ``reg_clk`` to ``clk`` flops and between
+   partitions through lockup latches, and each partition's part of a chain
+   ends in a latch that is open while ``clk`` is low.
 #. Capture with ``scan_en`` low, at the shift frequency.
 #. After the test, reset the TAP and assert ``rst_n`` and ``reg_rst_n``,
    because the scan test leaves the core in an arbitrary state.
+
+The scan flops have an inverted output only, so a chain with an odd number of
+inversions returns the bits shifted in inverted. The table marks those chains.
 
 Memory BIST
 -----------

@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+import textwrap
 from collections import defaultdict
 
 # Chains of each level: its own, and those that pass through partitions
@@ -496,6 +497,199 @@ def analyse(level, expected, partition_chains, label):
     return chains, faults
 
 
+def def_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def chain_elements(chain):
+    """The chain's elements in scan order: own cells, and each partition segment as one element"""
+    elements = []
+    segments = iter(chain["segments"])
+    current = None
+    for name, kind, clock, _ in chain["cells"]:
+        if "/" in name:
+            instance = name.split("/", 1)[0]
+            if current != instance:
+                segment = next(segments, {"instance": instance, "chain": "?", "length": "?"})
+                elements.append(("segment", segment))
+                current = instance
+            continue
+        current = None
+        elements.append((kind, name))
+    for segment in segments:
+        elements.append(("segment", segment))
+    return elements
+
+
+def partition_name(chain):
+    """Chains of one partition shift on the same clock edges and may trade flops"""
+    clocks = []
+    for _, kind, clock, _ in chain["cells"]:
+        if kind == "flop" and (not clocks or clocks[-1] != clock):
+            clocks.append(clock)
+    name = "_".join(clock.replace(" ", "_") for clock in clocks)
+    return f"through_{name}" if chain["kind"] == "through" else name
+
+
+def write_def(path, top, chains, source):
+    lines = [
+        f"# Scan chains of {top}, traced from {source} by scripts/scan_chains.py",
+        "VERSION 5.8 ;",
+        'DIVIDERCHAR "/" ;',
+        'BUSBITCHARS "[]" ;',
+        f"DESIGN {top} ;",
+        "",
+        f"SCANCHAINS {len(chains)} ;",
+    ]
+    for chain in chains:
+        lines.append(f"  - chain_{chain['chain']}")
+        lines.append(f"    + PARTITION {partition_name(chain)}")
+        lines.append(f"    + START PIN {chain['input']}")
+        lines.append("    + ORDERED")
+        for kind, item in chain_elements(chain):
+            if kind == "segment":
+                lines.append(f"      {item['instance']} ( IN scan_in[{item['chain']}] ) "
+                             f"( OUT scan_out[{item['chain']}] ) ( BITS {item['length']} )")
+            elif kind == "flop":
+                lines.append(f"      {def_name(item)} ( IN SI ) ( OUT QN )")
+            else:
+                lines.append(f"      {def_name(item)} ( IN D ) ( OUT Q )")
+        lines.append(f"    + STOP PIN {chain['output']} ;")
+    lines += ["END SCANCHAINS", "", "END DESIGN", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"wrote {path}")
+
+
+def shift_runs(chain):
+    """Flop runs between lockup latches, as (clock, flops), joined where equal and adjacent"""
+    runs = []
+    count = 0
+    clock = None
+    for name, kind, cell_clock, _ in chain["cells"]:
+        if kind == "latch":
+            if count:
+                runs.append((clock, count))
+            count = 0
+            continue
+        if clock is not None and cell_clock != clock and count:
+            runs.append((clock, count))
+            count = 0
+        clock = cell_clock
+        count += kind == "flop"
+    if count:
+        runs.append((clock, count))
+    grouped = []
+    for run in runs:
+        if grouped and grouped[-1][0] == run:
+            grouped[-1][1] += 1
+        else:
+            grouped.append([run, 1])
+    text = []
+    for (clock, flops), repeat in grouped:
+        root, edge = clock.split(" ")
+        edge = {"rise": "rising", "fall": "falling"}[edge]
+        times = f"{repeat} x " if repeat > 1 else ""
+        text.append(f"{times}{flops:,} on ``{root}`` {edge}")
+    return ", ".join(text)
+
+
+def latch_text(chain):
+    latches = chain["lockup_latches"]
+    if not latches:
+        return "none"
+    names = {}
+    for latch in latches:
+        local = latch["cell"].split("/")[-1]
+        names.setdefault((local, latch["clock"]), []).append(latch["cell"])
+    parts = []
+    for (local, clock), cells in names.items():
+        root, level = clock.split(" ")
+        where = f"in each of {len(cells)} partitions" if len(cells) > 1 else ""
+        parts.append(" ".join(item for item in (f"``{local}``", where, f"(open while ``{root}`` is {level})") if item))
+    return f"{len(latches)}: " + ", ".join(parts)
+
+
+def shift_clocks(sdc_path):
+    clocks = {}
+    for line in open(sdc_path):
+        match = re.match(r"\s*create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", line)
+        if match:
+            clocks[match.group(1)] = float(match.group(2))
+    if not clocks:
+        sys.exit(f"FAIL no create_clock in {sdc_path}")
+    return clocks
+
+
+def scan_code(rtl_path):
+    match = re.search(r"CODE_SCAN\s*=\s*\d+'b([01_]+)", open(rtl_path).read())
+    if match is None:
+        sys.exit(f"FAIL no CODE_SCAN in {rtl_path}")
+    return match.group(1).replace("_", "")
+
+
+def write_rst(path, top, chains, source, ports, shift_sdc, tap_rtl):
+    lengths = [chain["length"] for chain in chains if chain["length"] is not None]
+    roots = sorted({cell[2].split(" ")[0] for chain in chains for cell in chain["cells"] if cell[1] == "flop"})
+    lines = [top, "-" * len(top), ""]
+    span = f"{min(lengths):,} to {max(lengths):,}" if lengths else "unknown numbers of"
+    intro = f"``{top}`` has {len(chains)} chains of {span} scan flops in the netlist ``{source}``."
+    through = [chain["chain"] for chain in chains if chain["kind"] == "through"]
+    own = [chain["chain"] for chain in chains if chain["kind"] == "own"]
+    if through:
+        instances = [segment["instance"] for segment in chains[through[0]]["segments"]]
+        intro += (f" Chains {through[0]} to {through[-1]} pass through ``{instances[0]}`` to ``{instances[-1]}`` "
+                  f"in series, and chains {own[0]} to {own[-1]} are the level's own.")
+    enables = " and ".join(f"``{port}``" for port in ("scan_en", "test_mode") if port in ports)
+    if shift_sdc:
+        clocks = shift_clocks(shift_sdc)
+        periods = [f"``{root}`` at {clocks[root] / 1000:g} ns ({1e6 / clocks[root]:g} MHz)"
+                   for root in roots if root in clocks]
+    else:
+        periods = [f"``{root}``" for root in roots]
+    intro += f" The chains shift with {enables} high, on " + " and ".join(periods) + "."
+    if tap_rtl:
+        intro += (f" Test mode is set by loading the TAP instruction ``SCAN`` (0b{scan_code(tap_rtl)}) before "
+                  "the test, and the TAP's own registers are on no chain.")
+    lines += [textwrap.fill(intro, 79), ""]
+    if any(chain["parity"] for chain in chains):
+        lines += [textwrap.fill("A chain marked inverted returns each bit inverted, because the scan flops "
+                                "have an inverted output only.", 79), ""]
+    lines += [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "   :widths: 6 10 10 8 20 20 14 12 6",
+        "",
+        "   * - Chain",
+        "     - Scan in",
+        "     - Scan out",
+        "     - Length",
+        "     - First flop",
+        "     - Last flop",
+        "     - Lockup latches",
+        "     - Shift edge (flops)",
+        "     - Inverted",
+    ]
+    for chain in chains:
+        flops = [cell[0] for cell in chain["cells"] if cell[1] == "flop"]
+        length = "?" if chain["length"] is None else f"{chain['length']:,}"
+        lines += [
+            f"   * - {chain['chain']}",
+            f"     - ``{chain['input']}``",
+            f"     - ``{chain['output'] or 'none'}``",
+            f"     - {length}",
+            f"     - ``{flops[0] if flops else 'none'}``",
+            f"     - ``{flops[-1] if flops else 'none'}``",
+            f"     - {latch_text(chain)}",
+            f"     - {shift_runs(chain)}",
+            f"     - {'yes' if chain['parity'] else 'no'}",
+        ]
+    lines.append("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"wrote {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist, check them and "
                                      "write the chain definitions.")
@@ -506,6 +700,10 @@ def main():
     parser.add_argument("--through", type=int, help="chains through partitions that the level must have")
     parser.add_argument("--end-lockup", choices=["yes", "no"], help="whether its own chains end in lockup latches")
     parser.add_argument("--output", "-o", help="JSON file for the chain definitions")
+    parser.add_argument("--def", dest="def_file", help="DEF file for the chains as a SCANCHAINS section")
+    parser.add_argument("--rst", help="reStructuredText file for the table of the chains")
+    parser.add_argument("--shift-sdc", help="shift mode constraints, for the shift clocks in the table")
+    parser.add_argument("--tap-rtl", help="the TAP's RTL, for the SCAN instruction code in the table")
     args = parser.parse_args()
 
     modules = {}
@@ -561,6 +759,10 @@ def main():
         with open(args.output, "w") as handle:
             json.dump(view, handle, indent=1)
         print(f"wrote {args.output}")
+    if args.def_file:
+        write_def(args.def_file, top, chains, args.netlist)
+    if args.rst:
+        write_rst(args.rst, top, chains, args.netlist, level.module.directions, args.shift_sdc, args.tap_rtl)
 
     for fault in faults:
         print(f"FAIL {fault}")

@@ -1,15 +1,21 @@
-# Partition abstract and timing view
+# Abstract and timing view of a level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set views [file normalize $::env(WORK_HOME)/views]
 file mkdir $views
 
-# Read the routed partition at the one corner of this session, with an
-# SDC that has no driving cells, since the timing model would count the
-# clock driver into every arc
+# Read the routed level at the one corner of this session, with an SDC
+# that has no driving cells, since the timing model would count the clock
+# driver into every arc. The partition's views feed the top's layout and
+# take its layout constraints; the top's views go to the chip and take the
+# functional mode's, which VIEW_SDC names.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-set source [open $::env(RESULTS_DIR)/6_final.sdc]
+if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne ""} {
+  set source [open $::env(VIEW_SDC)]
+} else {
+  set source [open $::env(RESULTS_DIR)/6_final.sdc]
+}
 set sdc [open $views/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).sdc w]
 set dropping 0
 foreach line [split [read $source] "\n"] {
