@@ -122,9 +122,13 @@ estimate_parasitics -placement -spef_file $$::env(CHECKS_SPEF)
 write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL] $$::env(CHECKS_NETLIST)
 endef
 
+# The folder is a prerequisite because the recipe writes the script as it
+# is expanded, before its first line runs
+$(CHECKS_PLACED):
+	@mkdir -p $@
+
 define checks_placed_level
-$(CHECKS_PLACED)/$(1).v: $(call checks_placed_odb,$(1)) $(2)
-	@mkdir -p $$(@D)
+$(CHECKS_PLACED)/$(1).v: $(call checks_placed_odb,$(1)) $(2) | $(CHECKS_PLACED)
 	$$(file >$(CHECKS_PLACED)/estimate.tcl,$$(CHECKS_ESTIMATE_TCL))
 	@echo "placed netlist and estimated parasitics of $(1)"
 	CHECKS_ODB=$$< CHECKS_SPEF=$(CHECKS_PLACED)/$(1)_estimate.spef CHECKS_NETLIST=$$@ CHECKS_VIEWS="$(2)" \
@@ -183,6 +187,12 @@ own-checks-selftest: own-checks-placed-inputs
 	  FLAT_SDC=tests/cases/checks_flat_hold.sdc),^FAIL  hold: worst slack -); \
 	$(call checks_expect,flat_no_tree,$(call checks_flat_case,flat_no_tree,\
 	  FLAT_CLOCKS=propagated),^FAIL  [0-9]+ registers of clk on partition port paths); \
+	$(call checks_expect,flat_unread_loaded,$(call checks_flat_case,flat_unread_loaded,\
+	  FLAT_CONFIG=tests/cases/checks_unread_loaded.toml),^FAIL  inputs listed as unread .*reg_addr\[2\] drives); \
+	$(call checks_expect,flat_unread_unlisted,$(call checks_flat_case,flat_unread_unlisted,\
+	  FLAT_CONFIG=tests/cases/checks_unread_short.toml),^FAIL  1 inputs drive nothing but are not listed); \
+	$(call checks_expect,flat_free_input,$(call checks_flat_case,flat_free_input,\
+	  FLAT_SDC=tests/cases/checks_flat_free_input.sdc),^FAIL  1 inputs with neither an input delay nor a bound); \
 	$(call checks_expect,vt_share,python3 scripts/check_vt.py checks_case \
 	  tests/cases/checks_slvt_share.v --pending /dev/null,^FAIL  SLVT share); \
 	$(call checks_expect,vt_missing,python3 scripts/check_vt.py checks_case \

@@ -140,7 +140,7 @@ pnr-$(1)-image:
 	  IMAGE_LEFS="$(if $(filter olivine_rm,$(1)),$(PNR_PART_VIEWS)/rm_part.lef)" \
 	  IMAGE_WIDTH=4000 IMAGE_PNG=$(call pnr_work,$(1))/$(1)_$$(PNR_IMAGE_NAME).png \
 	  openroad -exit -no_init $(PNR_ROOT)/scripts/layout_image.tcl
-	/usr/bin/python3 $(PNR_ROOT)/scripts/shrink_png.py $(call pnr_work,$(1))/$(1)_$$(PNR_IMAGE_NAME).png \
+	$(or $(PYTHON_EXE),python3) $(PNR_ROOT)/scripts/shrink_png.py $(call pnr_work,$(1))/$(1)_$$(PNR_IMAGE_NAME).png \
 	  $(PNR_ROOT)/runs/$(1)_$$(PNR_IMAGE_NAME).png 1000
 
 pnr-$(1)-clean:
