@@ -15,6 +15,7 @@ set clocking [setting FLAT_CLOCKS propagated]
 set partitions [setting FLAT_PARTITIONS {u_part0 u_part1 u_part2 u_part3}]
 set path_count [setting FLAT_PATHS 10]
 set started [clock seconds]
+set script_folder [file dirname [file normalize [info script]]]
 
 set report_path [setting FLAT_REPORT build/checks/flat/${mode}_${corner}.rpt]
 file mkdir [file dirname $report_path]
@@ -80,7 +81,8 @@ set platform [setting FLAT_PLATFORM [setting FLOW_HOME /opt/orfs/flow]/platforms
 set top_netlist [setting FLAT_TOP_NETLIST]
 set part_netlist [setting FLAT_PART_NETLIST]
 set sdc [setting FLAT_SDC constraints/olivine_rm_$mode.sdc]
-set inputs [list $top_netlist $part_netlist $sdc]
+set config [setting FLAT_CONFIG signoff/olivine_rm.toml]
+set inputs [list $top_netlist $part_netlist $sdc $config]
 if {$parasitics eq "spef"} {
   set top_spef [setting FLAT_TOP_SPEF]
   set part_spef [setting FLAT_PART_SPEF]
@@ -145,6 +147,60 @@ foreach instance $partitions {
   verdict [expr {$module eq "rm_part" || $module eq "rm_part_$instance"}] link "$instance is a copy of rm_part ($module)"
 }
 say "      read in [expr {[clock seconds] - $started}] s"
+
+# Count the loads of a port or pin, one wire step away. Output pins that the
+# step reaches are the cell's own, through its arcs. A port comes back as a
+# pin of the top, so the driver is told apart by its name.
+proc load_count {driver} {
+  set name [get_full_name $driver]
+  set count 0
+  foreach pin [get_fanout -from $driver -pin_levels 1] {
+    if {[get_full_name $pin] ne $name && [get_property $pin direction] ne "output"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Take the inputs that the interface leaves unread from the sign-off
+# configuration, which allows them in its structure check, and check that
+# they drive nothing
+set read_unread [expr {![catch {exec python3 $script_folder/unread_inputs.py $config} text]}]
+set listed_unread [expr {$read_unread ? [split [string trim $text] "\n"] : {}}]
+set unread_inputs {}
+set unread_faults {}
+foreach name $listed_unread {
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1 || [get_property $port direction] ne "input"} {
+    lappend unread_faults "$name is not an input"
+    continue
+  }
+  set loads [load_count $port]
+  if {$loads} {
+    lappend unread_faults "$name drives $loads pins"
+    continue
+  }
+  dict set unread_inputs $name 1
+  say "      unloaded input: $name, unread by the interface"
+}
+if {!$read_unread} {
+  verdict 0 unread "unread inputs not read from $config: $text"
+} elseif {[llength $unread_faults]} {
+  verdict 0 unread "inputs listed as unread in $config: [join $unread_faults {, }]"
+} else {
+  verdict 1 unread "[dict size $unread_inputs] inputs listed as unread in $config drive nothing"
+}
+
+# Fail on any other input that drives nothing
+set unlisted {}
+foreach port [get_ports -filter "direction == input" *] {
+  set name [get_full_name $port]
+  if {![dict exists $unread_inputs $name] && ![load_count $port]} {
+    lappend unlisted $name
+  }
+}
+verdict [expr {![llength $unlisted]}] unloaded \
+  "[llength $unlisted] inputs drive nothing but are not listed as unread[expr {[llength $unlisted] ? ": [join [lrange $unlisted 0 4]]" : ""}]"
 
 # Read the parasitics of the top, and the partition's into each copy
 proc read_parasitics {} {
@@ -225,19 +281,15 @@ if {$parasitics eq "spef"} {
       lappend $section [string trim $line]
     }
   }
-  # A driver with no load needs no parasitics. One wire step from the driver
-  # reaches its loads, and output pins only through the cell's own arcs.
+  # A driver with no load needs no parasitics
   set loaded {}
   foreach name $bare {
     set driver [get_pins -quiet $name]
     if {![llength $driver]} {
       set driver [get_ports -quiet $name]
     }
-    foreach pin [get_fanout -from $driver -pin_levels 1] {
-      if {$pin ne $driver && [get_property $pin direction] ne "output"} {
-        lappend loaded $name
-        break
-      }
+    if {[load_count $driver]} {
+      lappend loaded $name
     }
   }
   foreach name [lrange [concat $loaded $partial] 0 9] {
@@ -254,8 +306,13 @@ if {$parasitics eq "spef"} {
 with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
 set unconstrained {}
 set one_sided 0
+set unread_ends 0
 foreach line [lsearch -all -inline [split $text "\n"] "  *"] {
   set name [string trim $line]
+  if {[dict exists $unread_inputs $name]} {
+    incr unread_ends
+    continue
+  }
   set endpoint [get_pins -quiet $name]
   if {![llength $endpoint]} {
     set endpoint [get_ports -quiet $name]
@@ -270,7 +327,30 @@ foreach name [lrange $unconstrained 0 9] {
   say "      unconstrained: $name"
 }
 verdict [expr {![llength $unconstrained]}] unconstrained \
-  "[llength $unconstrained] unconstrained endpoints ($one_sided more bound on one side only)"
+  "[llength $unconstrained] unconstrained endpoints ($one_sided more bound on one side only, $unread_ends unread inputs aside)"
+
+# Find inputs without an input delay that no path exception bounds either,
+# unread ones aside
+with_output_to_variable text { check_setup -verbose -no_input_delay }
+set free_inputs {}
+set bounded_inputs 0
+foreach line [lsearch -all -inline [split $text "\n"] "  *"] {
+  set name [string trim $line]
+  if {[dict exists $unread_inputs $name]} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  if {[llength $port] && [llength [find_timing_paths -from $port -path_delay max]]} {
+    incr bounded_inputs
+  } else {
+    lappend free_inputs $name
+  }
+}
+foreach name [lrange $free_inputs 0 9] {
+  say "      unconstrained input: $name"
+}
+verdict [expr {![llength $free_inputs]}] inputs \
+  "[llength $free_inputs] inputs with neither an input delay nor a bound ($bounded_inputs bound by a maximum delay alone)"
 
 # Report worst and total negative slack
 proc last_number {command} {
