@@ -1,35 +1,31 @@
-Partition outline for 53 % and supply pins on M7
+Partition outline for 53 % and supply pin pieces
 ================================================
 
 The specification's limits give ``rm_part`` a die of at most 11,300 um2,
 which is 53 % utilization for the 2,559 um2 of standard cells of the RTL
 freeze. The outline of part-15 (201.528 by 62.1 um, 12,515 um2) came out at
-42.3 %. In the same pass the partition's supply pins moved from six long M6
-straps a net to M7 straps, because the top's drop analysis draws the whole
-partition current at the middle of each pin shape.
+42.3 %. In the same pass the partition's supply pins changed, because the
+top's drop analysis draws the whole partition current at the middle of each
+pin shape, and six long M6 straps a net put it at six points. M7 pins were
+tried first (part-16 to part-18) and dropped for pin pieces on M6 (part-20).
 
 Supply pins
 -----------
 
-The core grid keeps its M1 and M2 rails, its M5 straps and its sparse M6
-straps, and the macro grids are unchanged. M7 straps of 0.544 um at a
-5.4 um pitch for each net, VDD and VSS 2.7 um apart, span the core height and
-are the grid's pins. They join the M6 straps through vias at a cut pitch of
-0.078 um. Signals still stop at M6. In the abstract of part-18 both nets
-have only M7 pins::
-
-    VSS  35 straps, 0.544 um wide, first at x = 1.618 to 2.162 um, last at 185.218 um
-    VDD  34 straps, 0.544 um wide, first at x = 4.318 to 4.862 um, last at 182.518 um
-    both from y = 0.531 to 59.949 um
-
-Sign-off's routing check reads these pins against the locked
-``top_supply_layer = "M6"`` and fails on that item alone (so-part-18)::
+part-16 to part-18 made the pins M7 straps of 0.544 um at a 5.4 um pitch for
+each net, VDD and VSS 2.7 um apart, over the M6 straps. Sign-off's routing
+check read them against the locked ``top_supply_layer = "M6"`` (so-part-18)::
 
     FAIL  routing      5 of 6 items passed
             fail top_supply_layer: 2 nets above M6: VDD on M7 at 4.590 30.240 um, VSS on M7 at 1.890 30.240 um
 
-That bar must follow the pins to M7 in the specification's limits before
-the partition can sign off.
+That bar matches the plan (partitions route to M6 and keep their supply
+there), so the pins went back to M6. In part-19 and part-20 the M6 straps are
+unchanged, and each is declared as pin pieces of 5.4 um, VSS's offset by
+half a piece, with the longer end pieces merged into their neighbours. The
+abstract has 204 pieces a net. The top puts an M7 strap of each net over
+every piece's middle. part-19's short end pieces had no strap over them, so
+part-20 merged them.
 
 Outline
 -------
@@ -126,10 +122,16 @@ straps as before, that layout still dropped 0.89 %, so the channel and not
 the M7 pins caused it. In part-18 the channel's M5 straps run the whole core
 height.
 
+part-20
+-------
+
+part-20 is part-17's outline with the M6 pin pieces, routed with no
+violation: setup +40.8 ps and hold +8.6 ps in the flow's final report, 19,712
+cells, 53.3 %. Its whole sign-off run is part-full-6 (runs/signoff/rm_part.txt).
+
 Unchecked
 ---------
 
 The dense outline of part-3 and part-8 (204 rows at 201.5 um) was not run
-again. The top has not been rebuilt against the new abstract: it must join
-the M7 pins from M8 and keep its own M7 straps off the partitions, and its
-strip shortens with the partition's width.
+again. part-20's setup margin in the flow (+40.8 ps) is below part-18's
+(+83.6 ps) with the same outline and netlist; the cause was not looked into.

@@ -38,3 +38,16 @@ top-18,olivine_rm,layout SDC,final,-9.0,-9.0,11.6,-104.1,,,0,9525.3,12.35,90494,
 part-15,rm_part,layout SDC,final,96.9,0.0,10.2,80.8,,,0,2559.3,42.29,19436,2996,,,,"part-14 again with 72 nm M4 pads on the register files' supply vias (M4.W.3); same figures; whole sign-off passes (part-full-4)"
 top-19,olivine_rm,layout SDC,global route,-57.3,-88.6,11.5,-57.3,,,,9298.0,12.06,87824,6820,,,,"grid via stacks from M3 and M5 to M8 kept to five rows, odd via pads; against part-15's views"
 top-19,olivine_rm,layout SDC,final,72.1,0.0,13.9,-57.3,,,0,9320.9,12.09,88680,6820,,,,"routed repair: 2944 cells changed, 5122 nets routed again, 0 violations; whole sign-off top-full-4"
+part-16,rm_part,narrow,global route,32.9,0.0,8.6,32.9,12853,39.5,,2691.2,55.50,21212,2996,bank3,1450,1774,"53 % outline at 62.1 um: 181.818 um wide, pin channels 6.048 um, supply pins on M7; 753 setup and 1338 hold buffers after global route"
+part-16,rm_part,narrow,final,108.6,0.0,6.2,32.9,,,0,2691.2,55.50,21212,2996,,,,"routed clean; utilization over the 53 % target; so-part-16 fails routing (top_supply_layer M6 against the M7 pins) and IR (0.910 % VDD, 0.835 % VSS at the top of the register files' channel)"
+part-17,rm_part,wide,global route,21.2,0.0,10.7,21.2,12841,27.0,,2553.0,52.70,19700,2996,bank3,1436,1679,"53 % outline at 60.48 um: 186.678 um wide, pin channels 7.02 um, 220 rows; 52 setup and 634 hold buffers after global route"
+part-17,rm_part,wide,final,83.6,0.0,9.3,21.2,,,0,2553.0,52.70,19700,2996,,,,"routed clean at 52.7 %; taken as the base outline"
+part-18,rm_part,layout SDC,final,83.6,0.0,9.3,21.2,12841,27.0,0,2553.0,52.70,19700,2996,bank3,1436,1679,"part-17's outline as the base, to GDS and views (identical to part-17); so-part-18: timing, layout, ir and drc pass but routing (top_supply_layer M6 against the M7 pins); sign-off setup +86.5 ps, hold +8.2 ps, IR 0.512 % VDD and 0.564 % VSS"
+part-20,rm_part,layout SDC,final,40.8,0.0,8.6,5.5,,,0,2580.2,53.26,19712,2996,,,,"part-17's outline with the M6 supply straps declared as 5.4 um pin pieces (204 a net), end pieces merged; whole sign-off passes (part-full-6): setup +32.9 ps, hold +8.6 ps, IR 0.365 %"
+top-20,olivine_rm,layout SDC,global route,-127.3,-261.7,10.7,-127.3,,,,9009.6,11.69,84469,6820,,,,"trial in a work tree: M8 and M9 mesh of 2 um straps at 6 um, M3 stacks under every M8 strap, against a partition abstract with M7 pins; worst end scan_in[13]"
+top-20,olivine_rm,layout SDC,fill,,,,-127.3,,,15,,,,6820,,,,"stopped in the routed repair with 15 router faults: the wait-list files' M5 stacks stood on the core's M3 stacks at x = 45.7 um"
+top-21,olivine_rm,layout SDC,global route,-222.0,-1822.0,9.9,-222.0,,,,9837.6,12.76,97529,6820,,,,"top-20 with the 9,611 nets over 50 um kept to M4 to M7 before placement's repair: 8,671 buffers there against 10,512, but 62,444 in all after global route"
+top-22,olivine_rm,layout SDC,global route,-178.6,-1651.8,8.6,-178.6,,,,9515.0,12.34,90945,6820,,,,"top-20 with the 2,035 nets over 150 um kept to M6 and M7: 55,844 buffers after global route; not taken"
+top-23,olivine_rm,layout SDC,place,,,,,,,,,,,6820,,,,"against part-19 and part-20: detailed placement stops (DPL-0010 blocked layers) because an M8 strap across the partition row's lower edge drew M3 stacks into the partitions"
+top-24,olivine_rm,layout SDC,global route,-58.7,-58.7,10.2,-58.7,,,,8740.1,11.91,82568,6820,R8_part2,2121,4427,"against part-20: strip 822.6 um, M8 straps 0.26 um clear of the partition row's edges, M7 straps over the pin pieces"
+top-24,olivine_rm,layout SDC,final,60.0,0.0,11.4,-58.7,,,0,8758.1,11.93,83225,6820,,,,"routed repair: 2465 cells changed, 4241 nets routed again, 0 violations"

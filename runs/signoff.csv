@@ -22,15 +22,15 @@ rm_part,bench_entries_per_cycle,16
 rm_part,bench_get_latency_cycles,9
 rm_part,bench_workload_from_ns,970
 rm_part,bench_workload_to_ns,2220
-rm_part,cell_area_um2,2500.64
-rm_part,core_area_um2,12231.3
-rm_part,die_area_um2,12514.9
+rm_part,cell_area_um2,2523.94
+rm_part,core_area_um2,11024.5
+rm_part,die_area_um2,11290.3
 rm_part,excepted_endpoints,16
 rm_part,exceptions,8
-rm_part,hold_slack_ns,0.010166
+rm_part,hold_slack_ns,0.008593
 rm_part,period_ns,1.25
-rm_part,power_mw,45.8089
-rm_part,setup_slack_ns,0.09564
+rm_part,power_mw,45.7745
+rm_part,setup_slack_ns,0.032854
 rm_part,synth_cells,11984
 rm_part,timed_endpoints,22046
-rm_part,wire_length_um,335334
+rm_part,wire_length_um,329184

@@ -6,15 +6,24 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
 PART_DIR := $(FLOW_ROOT)/rm_part
 
 # Outline
-# The width is the south macro row: eight banks and two register files
-# with five pin channels of just under 10 um. The height is the planned
-# 62 um (226 rows of 0.27 um). The variant dense has the 204 rows that
-# give the cells of the first synthesis 53 % of the area beside the
-# macros; its cut across the banks overflows at global route.
-PART_ROWS ?= $(if $(filter dense,$(FLOW_VARIANT)),204,226)
+# The width is the south macro row: eight banks of 16.72 um and two
+# register files of 8.36 um with five pin channels of 130 sites (7.02 um),
+# plus the 0.54 um core margins, rounded up to a whole site. The height is
+# the most rows (220 of 0.27 um) that keep the die within 11,300 um2, and
+# leaves the cut across the bank row 86 % full at global route. That is
+# 186.678 x 60.48 um, 11,290 um2. The variant narrow keeps the planned
+# 226 rows with 6.048 um channels (181.818 x 62.1 um), whose crowded
+# channels took 1,500 more repair cells.
+PART_ROWS  := 220
+PART_WIDTH := 186.678
+ifeq ($(FLOW_VARIANT),narrow)
+PART_ROWS  := 226
+PART_WIDTH := 181.818
+endif
 PART_HEIGHT := $(shell python3 -c 'print(round($(PART_ROWS) * 0.27, 3))')
-export DIE_AREA  := 0 0 201.528 $(shell python3 -c 'print(round($(PART_HEIGHT) + 1.08, 3))')
-export CORE_AREA := 0.540 0.540 200.988 $(shell python3 -c 'print(round($(PART_HEIGHT) + 0.54, 3))')
+export DIE_AREA  := 0 0 $(PART_WIDTH) $(shell python3 -c 'print(round($(PART_HEIGHT) + 1.08, 3))')
+export CORE_AREA := 0.540 0.540 $(shell python3 -c 'print(round($(PART_WIDTH) - 0.54, 3))') \
+  $(shell python3 -c 'print(round($(PART_HEIGHT) + 0.54, 3))')
 
 # Macros, pins and grid
 export MACRO_PLACEMENT_TCL = $(PART_DIR)/macros.tcl
@@ -51,4 +60,7 @@ export GLOBAL_PLACEMENT_ARGS = -timing_driven
 
 # Global route cuts: the middle, and through the banks beside the register
 # files, as name, x and y span
-export CUT_LINES = R9 100.764 0 70 bank3 79.0 0 70 bank4 122.5 0 70
+export CUT_LINES = R9 93.339 0 70 bank3 73.1 0 70 bank4 113.6 0 70
+ifeq ($(FLOW_VARIANT),narrow)
+export CUT_LINES = R9 90.909 0 70 bank3 71.2 0 70 bank4 110.6 0 70
+endif

@@ -1,14 +1,59 @@
-# Partition channel regions
+# Partition supply pins and channel regions
 
 # Narrow the supply via pads that the grid left even
 source $::env(FLOW_ROOT)/common/pdn_pads.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Declare each M6 supply strap as pin pieces of 5.4 um. The top's drop
+# analysis draws a block's current at the middle of each pin shape, so six
+# whole straps would put it at six points. VSS pieces are offset by half a
+# piece from VDD's, so the top reaches both nets' middles with interleaved
+# M7 straps. The metal is left as it is.
+set piece [expr {round(5.4 * $dbu)}]
+set anchor ""
+foreach pin [[$block findBTerm VDD] getBPins] {
+  foreach box [$pin getBoxes] {
+    if {$anchor eq "" || [$box xMin] < $anchor} {
+      set anchor [$box xMin]
+    }
+  }
+}
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set straps {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $pin
+  }
+  set start [expr {$name eq "VDD" ? $anchor : $anchor + $piece / 2}]
+  set count 0
+  foreach strap $straps {
+    lassign $strap layer x0 y0 x1 y1
+    set edges [list $x0]
+    for {set x $start} {$x < $x1 - $piece / 2} {incr x $piece} {
+      if {$x > $x0 + $piece / 2} {
+        lappend edges $x
+      }
+    }
+    lappend edges $x1
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $layer $left $y0 $right $y1
+      $pin setPlacementStatus FIRM
+      incr count
+    }
+  }
+  utl::info FLW 993 "$name: [llength $straps] straps declared as $count pin pieces"
+}
 
 # Each bank's lane select and test mux, the cone in front of its inputs,
 # is kept in the channel at the bank's pin edge. Logic that feeds several
 # banks stays free.
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 
