@@ -15,6 +15,7 @@ help:
 	@echo "make check       hold the placed layouts to the floorplan and scan targets"
 	@echo "make views       build both levels to GDS and collect their hand-off views"
 	@echo "make signoff     views, then sign-off of each level and the own checks"
+	@echo "make bumps       write the top's bump feed points into its sign-off configuration"
 	@echo "make pictures    pictures of both final layouts and the top's IR drop"
 	@echo "make ci          what CI runs"
 
@@ -75,6 +76,13 @@ ci:
 SIGNOFF_OWN_CHECKS ?= own-checks scan-shift-rm_part scan-shift-olivine_rm reset-x figures
 
 .PHONY: signoff
+# Bump feed points of the top's grid, written into its sign-off
+# configuration, which is committed with them
+.PHONY: bumps
+bumps:
+	python3 scripts/bumps.py --def build/pnr/olivine_rm/results/asap7/olivine_rm/base/2_floorplan.def \
+	  --update signoff/olivine_rm.toml > /dev/null
+
 signoff: views
 	@status=0; \
 	signoff run signoff/rm_part.toml || status=1; \

@@ -138,6 +138,21 @@ def toml_lines(points, layer):
     return lines
 
 
+def update(path, lines):
+    """Write the sources anew into the [power] section that closes a configuration."""
+    text = open(path).read()
+    start = text.find("\n[power]\n")
+    if start < 0:
+        sys.exit(f"bumps: no [power] section in {path}")
+    tail = text[start + len("\n[power]\n"):]
+    if re.search(r"^\[", tail, re.M):
+        sys.exit(f"bumps: [power] is not the last section of {path}")
+    kept = [line for line in tail.splitlines() if line and not line.startswith((" ", "]", "sources."))]
+    with open(path, "w") as handle:
+        handle.write(text[:start] + "\n[power]\n" + "\n".join(lines + kept) + "\n")
+    print(f"# wrote the sources into {path}", file=sys.stderr)
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the bumps over the die as sign-off power sources.")
     parser.add_argument("--def", dest="top_def", required=True, help="top DEF with its supply straps")
@@ -149,6 +164,7 @@ def main():
     parser.add_argument("--instance", help="partition instance whose bumps are listed too")
     parser.add_argument("--part-def", help="the partition's own DEF")
     parser.add_argument("--part-layer", default="M6", help="partition layer that takes the bumps")
+    parser.add_argument("--update", help="sign-off configuration whose closing [power] section is written anew")
     options = parser.parse_args()
 
     # Lay the bumps and put each on a strap of its net
@@ -171,6 +187,8 @@ def main():
           f"at most {worst:.2f} um from their bumps", file=sys.stderr)
     print("# top, [power]")
     print("\n".join(toml_lines(points, options.layer)))
+    if options.update:
+        update(options.update, toml_lines(points, options.layer))
 
     # Repeat for the bumps over one partition, on its own straps
     if options.instance:

@@ -159,77 +159,181 @@ def = "build/pnr/olivine_rm/results/asap7/olivine_rm/base/6_final.def"
 gds = "build/pnr/olivine_rm/results/asap7/olivine_rm/base/6_final.gds"
 
 # Supply: bumps on a 50 um grid, VDD and VSS alternating, each fed along its
-# M9 strap under a 16 um pad (scripts/bumps.py)
+# M9 straps under a 16 um pad, written by make bumps (scripts/bumps.py)
 [power]
 sources.VDD = [
-  ["M9", 9.740, 15.035], ["M9", 9.740, 19.035], ["M9", 9.740, 23.035], ["M9", 9.740, 27.035],
-  ["M9", 9.740, 31.035], ["M9", 109.740, 15.035], ["M9", 109.740, 19.035], ["M9", 109.740, 23.035],
-  ["M9", 109.740, 27.035], ["M9", 109.740, 31.035], ["M9", 209.740, 15.035], ["M9", 209.740, 19.035],
-  ["M9", 209.740, 23.035], ["M9", 209.740, 27.035], ["M9", 209.740, 31.035], ["M9", 309.740, 15.035],
-  ["M9", 309.740, 19.035], ["M9", 309.740, 23.035], ["M9", 309.740, 27.035], ["M9", 309.740, 31.035],
-  ["M9", 409.740, 15.035], ["M9", 409.740, 19.035], ["M9", 409.740, 23.035], ["M9", 409.740, 27.035],
-  ["M9", 409.740, 31.035], ["M9", 509.740, 15.035], ["M9", 509.740, 19.035], ["M9", 509.740, 23.035],
-  ["M9", 509.740, 27.035], ["M9", 509.740, 31.035], ["M9", 609.740, 15.035], ["M9", 609.740, 19.035],
-  ["M9", 609.740, 23.035], ["M9", 609.740, 27.035], ["M9", 609.740, 31.035], ["M9", 709.740, 15.035],
-  ["M9", 709.740, 19.035], ["M9", 709.740, 23.035], ["M9", 709.740, 27.035], ["M9", 709.740, 31.035],
-  ["M9", 809.740, 15.035], ["M9", 809.740, 19.035], ["M9", 809.740, 23.035], ["M9", 809.740, 27.035],
-  ["M9", 809.740, 31.035], ["M9", 59.740, 65.035], ["M9", 59.740, 69.035], ["M9", 59.740, 73.035],
-  ["M9", 59.740, 77.035], ["M9", 59.740, 81.035], ["M9", 159.740, 65.035], ["M9", 159.740, 69.035],
-  ["M9", 159.740, 73.035], ["M9", 159.740, 77.035], ["M9", 159.740, 81.035], ["M9", 259.740, 65.035],
-  ["M9", 259.740, 69.035], ["M9", 259.740, 73.035], ["M9", 259.740, 77.035], ["M9", 259.740, 81.035],
-  ["M9", 359.740, 65.035], ["M9", 359.740, 69.035], ["M9", 359.740, 73.035], ["M9", 359.740, 77.035],
-  ["M9", 359.740, 81.035], ["M9", 459.740, 65.035], ["M9", 459.740, 69.035], ["M9", 459.740, 73.035],
-  ["M9", 459.740, 77.035], ["M9", 459.740, 81.035], ["M9", 559.740, 65.035], ["M9", 559.740, 69.035],
-  ["M9", 559.740, 73.035], ["M9", 559.740, 77.035], ["M9", 559.740, 81.035], ["M9", 659.740, 65.035],
-  ["M9", 659.740, 69.035], ["M9", 659.740, 73.035], ["M9", 659.740, 77.035], ["M9", 659.740, 81.035],
-  ["M9", 759.740, 65.035], ["M9", 759.740, 69.035], ["M9", 759.740, 73.035], ["M9", 759.740, 77.035],
-  ["M9", 759.740, 81.035], ["M9", 859.740, 65.035], ["M9", 859.740, 69.035], ["M9", 859.740, 73.035],
-  ["M9", 859.740, 77.035], ["M9", 859.740, 81.035], ["M9", 9.740, 115.035], ["M9", 9.740, 119.035],
-  ["M9", 9.740, 123.035], ["M9", 9.740, 127.035], ["M9", 9.740, 131.035], ["M9", 109.740, 115.035],
-  ["M9", 109.740, 119.035], ["M9", 109.740, 123.035], ["M9", 109.740, 127.035], ["M9", 109.740, 131.035],
-  ["M9", 209.740, 115.035], ["M9", 209.740, 119.035], ["M9", 209.740, 123.035], ["M9", 209.740, 127.035],
-  ["M9", 209.740, 131.035], ["M9", 309.740, 115.035], ["M9", 309.740, 119.035], ["M9", 309.740, 123.035],
-  ["M9", 309.740, 127.035], ["M9", 309.740, 131.035], ["M9", 409.740, 115.035], ["M9", 409.740, 119.035],
-  ["M9", 409.740, 123.035], ["M9", 409.740, 127.035], ["M9", 409.740, 131.035], ["M9", 509.740, 115.035],
-  ["M9", 509.740, 119.035], ["M9", 509.740, 123.035], ["M9", 509.740, 127.035], ["M9", 509.740, 131.035],
-  ["M9", 609.740, 115.035], ["M9", 609.740, 119.035], ["M9", 609.740, 123.035], ["M9", 609.740, 127.035],
-  ["M9", 609.740, 131.035], ["M9", 709.740, 115.035], ["M9", 709.740, 119.035], ["M9", 709.740, 123.035],
-  ["M9", 709.740, 127.035], ["M9", 709.740, 131.035], ["M9", 809.740, 115.035], ["M9", 809.740, 119.035],
-  ["M9", 809.740, 123.035], ["M9", 809.740, 127.035], ["M9", 809.740, 131.035],
+  ["M9", 15.540, 15.035], ["M9", 15.540, 19.035], ["M9", 15.540, 23.035], ["M9", 15.540, 27.035],
+  ["M9", 15.540, 31.035], ["M9", 9.540, 15.035], ["M9", 9.540, 19.035], ["M9", 9.540, 23.035],
+  ["M9", 9.540, 27.035], ["M9", 9.540, 31.035], ["M9", 3.540, 15.035], ["M9", 3.540, 19.035],
+  ["M9", 3.540, 23.035], ["M9", 3.540, 27.035], ["M9", 3.540, 31.035], ["M9", 117.540, 15.035],
+  ["M9", 117.540, 19.035], ["M9", 117.540, 23.035], ["M9", 117.540, 27.035], ["M9", 117.540, 31.035],
+  ["M9", 111.540, 15.035], ["M9", 111.540, 19.035], ["M9", 111.540, 23.035], ["M9", 111.540, 27.035],
+  ["M9", 111.540, 31.035], ["M9", 105.540, 15.035], ["M9", 105.540, 19.035], ["M9", 105.540, 23.035],
+  ["M9", 105.540, 27.035], ["M9", 105.540, 31.035], ["M9", 213.540, 15.035], ["M9", 213.540, 19.035],
+  ["M9", 213.540, 23.035], ["M9", 213.540, 27.035], ["M9", 213.540, 31.035], ["M9", 207.540, 15.035],
+  ["M9", 207.540, 19.035], ["M9", 207.540, 23.035], ["M9", 207.540, 27.035], ["M9", 207.540, 31.035],
+  ["M9", 315.540, 15.035], ["M9", 315.540, 19.035], ["M9", 315.540, 23.035], ["M9", 315.540, 27.035],
+  ["M9", 315.540, 31.035], ["M9", 309.540, 15.035], ["M9", 309.540, 19.035], ["M9", 309.540, 23.035],
+  ["M9", 309.540, 27.035], ["M9", 309.540, 31.035], ["M9", 303.540, 15.035], ["M9", 303.540, 19.035],
+  ["M9", 303.540, 23.035], ["M9", 303.540, 27.035], ["M9", 303.540, 31.035], ["M9", 417.540, 15.035],
+  ["M9", 417.540, 19.035], ["M9", 417.540, 23.035], ["M9", 417.540, 27.035], ["M9", 417.540, 31.035],
+  ["M9", 411.540, 15.035], ["M9", 411.540, 19.035], ["M9", 411.540, 23.035], ["M9", 411.540, 27.035],
+  ["M9", 411.540, 31.035], ["M9", 405.540, 15.035], ["M9", 405.540, 19.035], ["M9", 405.540, 23.035],
+  ["M9", 405.540, 27.035], ["M9", 405.540, 31.035], ["M9", 513.540, 15.035], ["M9", 513.540, 19.035],
+  ["M9", 513.540, 23.035], ["M9", 513.540, 27.035], ["M9", 513.540, 31.035], ["M9", 507.540, 15.035],
+  ["M9", 507.540, 19.035], ["M9", 507.540, 23.035], ["M9", 507.540, 27.035], ["M9", 507.540, 31.035],
+  ["M9", 615.540, 15.035], ["M9", 615.540, 19.035], ["M9", 615.540, 23.035], ["M9", 615.540, 27.035],
+  ["M9", 615.540, 31.035], ["M9", 609.540, 15.035], ["M9", 609.540, 19.035], ["M9", 609.540, 23.035],
+  ["M9", 609.540, 27.035], ["M9", 609.540, 31.035], ["M9", 603.540, 15.035], ["M9", 603.540, 19.035],
+  ["M9", 603.540, 23.035], ["M9", 603.540, 27.035], ["M9", 603.540, 31.035], ["M9", 717.540, 15.035],
+  ["M9", 717.540, 19.035], ["M9", 717.540, 23.035], ["M9", 717.540, 27.035], ["M9", 717.540, 31.035],
+  ["M9", 711.540, 15.035], ["M9", 711.540, 19.035], ["M9", 711.540, 23.035], ["M9", 711.540, 27.035],
+  ["M9", 711.540, 31.035], ["M9", 705.540, 15.035], ["M9", 705.540, 19.035], ["M9", 705.540, 23.035],
+  ["M9", 705.540, 27.035], ["M9", 705.540, 31.035], ["M9", 813.540, 15.035], ["M9", 813.540, 19.035],
+  ["M9", 813.540, 23.035], ["M9", 813.540, 27.035], ["M9", 813.540, 31.035], ["M9", 807.540, 15.035],
+  ["M9", 807.540, 19.035], ["M9", 807.540, 23.035], ["M9", 807.540, 27.035], ["M9", 807.540, 31.035],
+  ["M9", 63.540, 65.035], ["M9", 63.540, 69.035], ["M9", 63.540, 73.035], ["M9", 63.540, 77.035],
+  ["M9", 63.540, 81.035], ["M9", 57.540, 65.035], ["M9", 57.540, 69.035], ["M9", 57.540, 73.035],
+  ["M9", 57.540, 77.035], ["M9", 57.540, 81.035], ["M9", 165.540, 65.035], ["M9", 165.540, 69.035],
+  ["M9", 165.540, 73.035], ["M9", 165.540, 77.035], ["M9", 165.540, 81.035], ["M9", 159.540, 65.035],
+  ["M9", 159.540, 69.035], ["M9", 159.540, 73.035], ["M9", 159.540, 77.035], ["M9", 159.540, 81.035],
+  ["M9", 153.540, 65.035], ["M9", 153.540, 69.035], ["M9", 153.540, 73.035], ["M9", 153.540, 77.035],
+  ["M9", 153.540, 81.035], ["M9", 267.540, 65.035], ["M9", 267.540, 69.035], ["M9", 267.540, 73.035],
+  ["M9", 267.540, 77.035], ["M9", 267.540, 81.035], ["M9", 261.540, 65.035], ["M9", 261.540, 69.035],
+  ["M9", 261.540, 73.035], ["M9", 261.540, 77.035], ["M9", 261.540, 81.035], ["M9", 255.540, 65.035],
+  ["M9", 255.540, 69.035], ["M9", 255.540, 73.035], ["M9", 255.540, 77.035], ["M9", 255.540, 81.035],
+  ["M9", 363.540, 65.035], ["M9", 363.540, 69.035], ["M9", 363.540, 73.035], ["M9", 363.540, 77.035],
+  ["M9", 363.540, 81.035], ["M9", 357.540, 65.035], ["M9", 357.540, 69.035], ["M9", 357.540, 73.035],
+  ["M9", 357.540, 77.035], ["M9", 357.540, 81.035], ["M9", 465.540, 65.035], ["M9", 465.540, 69.035],
+  ["M9", 465.540, 73.035], ["M9", 465.540, 77.035], ["M9", 465.540, 81.035], ["M9", 459.540, 65.035],
+  ["M9", 459.540, 69.035], ["M9", 459.540, 73.035], ["M9", 459.540, 77.035], ["M9", 459.540, 81.035],
+  ["M9", 453.540, 65.035], ["M9", 453.540, 69.035], ["M9", 453.540, 73.035], ["M9", 453.540, 77.035],
+  ["M9", 453.540, 81.035], ["M9", 567.540, 65.035], ["M9", 567.540, 69.035], ["M9", 567.540, 73.035],
+  ["M9", 567.540, 77.035], ["M9", 567.540, 81.035], ["M9", 561.540, 65.035], ["M9", 561.540, 69.035],
+  ["M9", 561.540, 73.035], ["M9", 561.540, 77.035], ["M9", 561.540, 81.035], ["M9", 555.540, 65.035],
+  ["M9", 555.540, 69.035], ["M9", 555.540, 73.035], ["M9", 555.540, 77.035], ["M9", 555.540, 81.035],
+  ["M9", 663.540, 65.035], ["M9", 663.540, 69.035], ["M9", 663.540, 73.035], ["M9", 663.540, 77.035],
+  ["M9", 663.540, 81.035], ["M9", 657.540, 65.035], ["M9", 657.540, 69.035], ["M9", 657.540, 73.035],
+  ["M9", 657.540, 77.035], ["M9", 657.540, 81.035], ["M9", 765.540, 65.035], ["M9", 765.540, 69.035],
+  ["M9", 765.540, 73.035], ["M9", 765.540, 77.035], ["M9", 765.540, 81.035], ["M9", 759.540, 65.035],
+  ["M9", 759.540, 69.035], ["M9", 759.540, 73.035], ["M9", 759.540, 77.035], ["M9", 759.540, 81.035],
+  ["M9", 753.540, 65.035], ["M9", 753.540, 69.035], ["M9", 753.540, 73.035], ["M9", 753.540, 77.035],
+  ["M9", 753.540, 81.035], ["M9", 15.540, 115.035], ["M9", 15.540, 119.035], ["M9", 15.540, 123.035],
+  ["M9", 15.540, 127.035], ["M9", 15.540, 131.035], ["M9", 9.540, 115.035], ["M9", 9.540, 119.035],
+  ["M9", 9.540, 123.035], ["M9", 9.540, 127.035], ["M9", 9.540, 131.035], ["M9", 3.540, 115.035],
+  ["M9", 3.540, 119.035], ["M9", 3.540, 123.035], ["M9", 3.540, 127.035], ["M9", 3.540, 131.035],
+  ["M9", 117.540, 115.035], ["M9", 117.540, 119.035], ["M9", 117.540, 123.035], ["M9", 117.540, 127.035],
+  ["M9", 117.540, 131.035], ["M9", 111.540, 115.035], ["M9", 111.540, 119.035], ["M9", 111.540, 123.035],
+  ["M9", 111.540, 127.035], ["M9", 111.540, 131.035], ["M9", 105.540, 115.035], ["M9", 105.540, 119.035],
+  ["M9", 105.540, 123.035], ["M9", 105.540, 127.035], ["M9", 105.540, 131.035], ["M9", 213.540, 115.035],
+  ["M9", 213.540, 119.035], ["M9", 213.540, 123.035], ["M9", 213.540, 127.035], ["M9", 213.540, 131.035],
+  ["M9", 207.540, 115.035], ["M9", 207.540, 119.035], ["M9", 207.540, 123.035], ["M9", 207.540, 127.035],
+  ["M9", 207.540, 131.035], ["M9", 315.540, 115.035], ["M9", 315.540, 119.035], ["M9", 315.540, 123.035],
+  ["M9", 315.540, 127.035], ["M9", 315.540, 131.035], ["M9", 309.540, 115.035], ["M9", 309.540, 119.035],
+  ["M9", 309.540, 123.035], ["M9", 309.540, 127.035], ["M9", 309.540, 131.035], ["M9", 303.540, 115.035],
+  ["M9", 303.540, 119.035], ["M9", 303.540, 123.035], ["M9", 303.540, 127.035], ["M9", 303.540, 131.035],
+  ["M9", 417.540, 115.035], ["M9", 417.540, 119.035], ["M9", 417.540, 123.035], ["M9", 417.540, 127.035],
+  ["M9", 417.540, 131.035], ["M9", 411.540, 115.035], ["M9", 411.540, 119.035], ["M9", 411.540, 123.035],
+  ["M9", 411.540, 127.035], ["M9", 411.540, 131.035], ["M9", 405.540, 115.035], ["M9", 405.540, 119.035],
+  ["M9", 405.540, 123.035], ["M9", 405.540, 127.035], ["M9", 405.540, 131.035], ["M9", 513.540, 115.035],
+  ["M9", 513.540, 119.035], ["M9", 513.540, 123.035], ["M9", 513.540, 127.035], ["M9", 513.540, 131.035],
+  ["M9", 507.540, 115.035], ["M9", 507.540, 119.035], ["M9", 507.540, 123.035], ["M9", 507.540, 127.035],
+  ["M9", 507.540, 131.035], ["M9", 615.540, 115.035], ["M9", 615.540, 119.035], ["M9", 615.540, 123.035],
+  ["M9", 615.540, 127.035], ["M9", 615.540, 131.035], ["M9", 609.540, 115.035], ["M9", 609.540, 119.035],
+  ["M9", 609.540, 123.035], ["M9", 609.540, 127.035], ["M9", 609.540, 131.035], ["M9", 603.540, 115.035],
+  ["M9", 603.540, 119.035], ["M9", 603.540, 123.035], ["M9", 603.540, 127.035], ["M9", 603.540, 131.035],
+  ["M9", 717.540, 115.035], ["M9", 717.540, 119.035], ["M9", 717.540, 123.035], ["M9", 717.540, 127.035],
+  ["M9", 717.540, 131.035], ["M9", 711.540, 115.035], ["M9", 711.540, 119.035], ["M9", 711.540, 123.035],
+  ["M9", 711.540, 127.035], ["M9", 711.540, 131.035], ["M9", 705.540, 115.035], ["M9", 705.540, 119.035],
+  ["M9", 705.540, 123.035], ["M9", 705.540, 127.035], ["M9", 705.540, 131.035], ["M9", 813.540, 115.035],
+  ["M9", 813.540, 119.035], ["M9", 813.540, 123.035], ["M9", 813.540, 127.035], ["M9", 813.540, 131.035],
+  ["M9", 807.540, 115.035], ["M9", 807.540, 119.035], ["M9", 807.540, 123.035], ["M9", 807.540, 127.035],
+  ["M9", 807.540, 131.035],
 ]
 sources.VSS = [
-  ["M9", 56.540, 15.035], ["M9", 56.540, 19.035], ["M9", 56.540, 23.035], ["M9", 56.540, 27.035],
-  ["M9", 56.540, 31.035], ["M9", 156.540, 15.035], ["M9", 156.540, 19.035], ["M9", 156.540, 23.035],
-  ["M9", 156.540, 27.035], ["M9", 156.540, 31.035], ["M9", 256.540, 15.035], ["M9", 256.540, 19.035],
-  ["M9", 256.540, 23.035], ["M9", 256.540, 27.035], ["M9", 256.540, 31.035], ["M9", 356.540, 15.035],
-  ["M9", 356.540, 19.035], ["M9", 356.540, 23.035], ["M9", 356.540, 27.035], ["M9", 356.540, 31.035],
-  ["M9", 456.540, 15.035], ["M9", 456.540, 19.035], ["M9", 456.540, 23.035], ["M9", 456.540, 27.035],
-  ["M9", 456.540, 31.035], ["M9", 556.540, 15.035], ["M9", 556.540, 19.035], ["M9", 556.540, 23.035],
-  ["M9", 556.540, 27.035], ["M9", 556.540, 31.035], ["M9", 656.540, 15.035], ["M9", 656.540, 19.035],
-  ["M9", 656.540, 23.035], ["M9", 656.540, 27.035], ["M9", 656.540, 31.035], ["M9", 756.540, 15.035],
-  ["M9", 756.540, 19.035], ["M9", 756.540, 23.035], ["M9", 756.540, 27.035], ["M9", 756.540, 31.035],
-  ["M9", 856.540, 15.035], ["M9", 856.540, 19.035], ["M9", 856.540, 23.035], ["M9", 856.540, 27.035],
-  ["M9", 856.540, 31.035], ["M9", 6.540, 65.035], ["M9", 6.540, 69.035], ["M9", 6.540, 73.035],
-  ["M9", 6.540, 77.035], ["M9", 6.540, 81.035], ["M9", 106.540, 65.035], ["M9", 106.540, 69.035],
-  ["M9", 106.540, 73.035], ["M9", 106.540, 77.035], ["M9", 106.540, 81.035], ["M9", 206.540, 65.035],
-  ["M9", 206.540, 69.035], ["M9", 206.540, 73.035], ["M9", 206.540, 77.035], ["M9", 206.540, 81.035],
+  ["M9", 66.540, 15.035], ["M9", 66.540, 19.035], ["M9", 66.540, 23.035], ["M9", 66.540, 27.035],
+  ["M9", 66.540, 31.035], ["M9", 60.540, 15.035], ["M9", 60.540, 19.035], ["M9", 60.540, 23.035],
+  ["M9", 60.540, 27.035], ["M9", 60.540, 31.035], ["M9", 54.540, 15.035], ["M9", 54.540, 19.035],
+  ["M9", 54.540, 23.035], ["M9", 54.540, 27.035], ["M9", 54.540, 31.035], ["M9", 168.540, 15.035],
+  ["M9", 168.540, 19.035], ["M9", 168.540, 23.035], ["M9", 168.540, 27.035], ["M9", 168.540, 31.035],
+  ["M9", 162.540, 15.035], ["M9", 162.540, 19.035], ["M9", 162.540, 23.035], ["M9", 162.540, 27.035],
+  ["M9", 162.540, 31.035], ["M9", 156.540, 15.035], ["M9", 156.540, 19.035], ["M9", 156.540, 23.035],
+  ["M9", 156.540, 27.035], ["M9", 156.540, 31.035], ["M9", 264.540, 15.035], ["M9", 264.540, 19.035],
+  ["M9", 264.540, 23.035], ["M9", 264.540, 27.035], ["M9", 264.540, 31.035], ["M9", 258.540, 15.035],
+  ["M9", 258.540, 19.035], ["M9", 258.540, 23.035], ["M9", 258.540, 27.035], ["M9", 258.540, 31.035],
+  ["M9", 366.540, 15.035], ["M9", 366.540, 19.035], ["M9", 366.540, 23.035], ["M9", 366.540, 27.035],
+  ["M9", 366.540, 31.035], ["M9", 360.540, 15.035], ["M9", 360.540, 19.035], ["M9", 360.540, 23.035],
+  ["M9", 360.540, 27.035], ["M9", 360.540, 31.035], ["M9", 354.540, 15.035], ["M9", 354.540, 19.035],
+  ["M9", 354.540, 23.035], ["M9", 354.540, 27.035], ["M9", 354.540, 31.035], ["M9", 468.540, 15.035],
+  ["M9", 468.540, 19.035], ["M9", 468.540, 23.035], ["M9", 468.540, 27.035], ["M9", 468.540, 31.035],
+  ["M9", 462.540, 15.035], ["M9", 462.540, 19.035], ["M9", 462.540, 23.035], ["M9", 462.540, 27.035],
+  ["M9", 462.540, 31.035], ["M9", 456.540, 15.035], ["M9", 456.540, 19.035], ["M9", 456.540, 23.035],
+  ["M9", 456.540, 27.035], ["M9", 456.540, 31.035], ["M9", 564.540, 15.035], ["M9", 564.540, 19.035],
+  ["M9", 564.540, 23.035], ["M9", 564.540, 27.035], ["M9", 564.540, 31.035], ["M9", 558.540, 15.035],
+  ["M9", 558.540, 19.035], ["M9", 558.540, 23.035], ["M9", 558.540, 27.035], ["M9", 558.540, 31.035],
+  ["M9", 666.540, 15.035], ["M9", 666.540, 19.035], ["M9", 666.540, 23.035], ["M9", 666.540, 27.035],
+  ["M9", 666.540, 31.035], ["M9", 660.540, 15.035], ["M9", 660.540, 19.035], ["M9", 660.540, 23.035],
+  ["M9", 660.540, 27.035], ["M9", 660.540, 31.035], ["M9", 654.540, 15.035], ["M9", 654.540, 19.035],
+  ["M9", 654.540, 23.035], ["M9", 654.540, 27.035], ["M9", 654.540, 31.035], ["M9", 768.540, 15.035],
+  ["M9", 768.540, 19.035], ["M9", 768.540, 23.035], ["M9", 768.540, 27.035], ["M9", 768.540, 31.035],
+  ["M9", 762.540, 15.035], ["M9", 762.540, 19.035], ["M9", 762.540, 23.035], ["M9", 762.540, 27.035],
+  ["M9", 762.540, 31.035], ["M9", 756.540, 15.035], ["M9", 756.540, 19.035], ["M9", 756.540, 23.035],
+  ["M9", 756.540, 27.035], ["M9", 756.540, 31.035], ["M9", 18.540, 65.035], ["M9", 18.540, 69.035],
+  ["M9", 18.540, 73.035], ["M9", 18.540, 77.035], ["M9", 18.540, 81.035], ["M9", 12.540, 65.035],
+  ["M9", 12.540, 69.035], ["M9", 12.540, 73.035], ["M9", 12.540, 77.035], ["M9", 12.540, 81.035],
+  ["M9", 6.540, 65.035], ["M9", 6.540, 69.035], ["M9", 6.540, 73.035], ["M9", 6.540, 77.035],
+  ["M9", 6.540, 81.035], ["M9", 114.540, 65.035], ["M9", 114.540, 69.035], ["M9", 114.540, 73.035],
+  ["M9", 114.540, 77.035], ["M9", 114.540, 81.035], ["M9", 108.540, 65.035], ["M9", 108.540, 69.035],
+  ["M9", 108.540, 73.035], ["M9", 108.540, 77.035], ["M9", 108.540, 81.035], ["M9", 216.540, 65.035],
+  ["M9", 216.540, 69.035], ["M9", 216.540, 73.035], ["M9", 216.540, 77.035], ["M9", 216.540, 81.035],
+  ["M9", 210.540, 65.035], ["M9", 210.540, 69.035], ["M9", 210.540, 73.035], ["M9", 210.540, 77.035],
+  ["M9", 210.540, 81.035], ["M9", 204.540, 65.035], ["M9", 204.540, 69.035], ["M9", 204.540, 73.035],
+  ["M9", 204.540, 77.035], ["M9", 204.540, 81.035], ["M9", 318.540, 65.035], ["M9", 318.540, 69.035],
+  ["M9", 318.540, 73.035], ["M9", 318.540, 77.035], ["M9", 318.540, 81.035], ["M9", 312.540, 65.035],
+  ["M9", 312.540, 69.035], ["M9", 312.540, 73.035], ["M9", 312.540, 77.035], ["M9", 312.540, 81.035],
   ["M9", 306.540, 65.035], ["M9", 306.540, 69.035], ["M9", 306.540, 73.035], ["M9", 306.540, 77.035],
-  ["M9", 306.540, 81.035], ["M9", 406.540, 65.035], ["M9", 406.540, 69.035], ["M9", 406.540, 73.035],
-  ["M9", 406.540, 77.035], ["M9", 406.540, 81.035], ["M9", 506.540, 65.035], ["M9", 506.540, 69.035],
-  ["M9", 506.540, 73.035], ["M9", 506.540, 77.035], ["M9", 506.540, 81.035], ["M9", 606.540, 65.035],
-  ["M9", 606.540, 69.035], ["M9", 606.540, 73.035], ["M9", 606.540, 77.035], ["M9", 606.540, 81.035],
-  ["M9", 706.540, 65.035], ["M9", 706.540, 69.035], ["M9", 706.540, 73.035], ["M9", 706.540, 77.035],
-  ["M9", 706.540, 81.035], ["M9", 806.540, 65.035], ["M9", 806.540, 69.035], ["M9", 806.540, 73.035],
-  ["M9", 806.540, 77.035], ["M9", 806.540, 81.035], ["M9", 56.540, 115.035], ["M9", 56.540, 119.035],
-  ["M9", 56.540, 123.035], ["M9", 56.540, 127.035], ["M9", 56.540, 131.035], ["M9", 156.540, 115.035],
+  ["M9", 306.540, 81.035], ["M9", 414.540, 65.035], ["M9", 414.540, 69.035], ["M9", 414.540, 73.035],
+  ["M9", 414.540, 77.035], ["M9", 414.540, 81.035], ["M9", 408.540, 65.035], ["M9", 408.540, 69.035],
+  ["M9", 408.540, 73.035], ["M9", 408.540, 77.035], ["M9", 408.540, 81.035], ["M9", 516.540, 65.035],
+  ["M9", 516.540, 69.035], ["M9", 516.540, 73.035], ["M9", 516.540, 77.035], ["M9", 516.540, 81.035],
+  ["M9", 510.540, 65.035], ["M9", 510.540, 69.035], ["M9", 510.540, 73.035], ["M9", 510.540, 77.035],
+  ["M9", 510.540, 81.035], ["M9", 504.540, 65.035], ["M9", 504.540, 69.035], ["M9", 504.540, 73.035],
+  ["M9", 504.540, 77.035], ["M9", 504.540, 81.035], ["M9", 618.540, 65.035], ["M9", 618.540, 69.035],
+  ["M9", 618.540, 73.035], ["M9", 618.540, 77.035], ["M9", 618.540, 81.035], ["M9", 612.540, 65.035],
+  ["M9", 612.540, 69.035], ["M9", 612.540, 73.035], ["M9", 612.540, 77.035], ["M9", 612.540, 81.035],
+  ["M9", 606.540, 65.035], ["M9", 606.540, 69.035], ["M9", 606.540, 73.035], ["M9", 606.540, 77.035],
+  ["M9", 606.540, 81.035], ["M9", 714.540, 65.035], ["M9", 714.540, 69.035], ["M9", 714.540, 73.035],
+  ["M9", 714.540, 77.035], ["M9", 714.540, 81.035], ["M9", 708.540, 65.035], ["M9", 708.540, 69.035],
+  ["M9", 708.540, 73.035], ["M9", 708.540, 77.035], ["M9", 708.540, 81.035], ["M9", 816.540, 65.035],
+  ["M9", 816.540, 69.035], ["M9", 816.540, 73.035], ["M9", 816.540, 77.035], ["M9", 816.540, 81.035],
+  ["M9", 810.540, 65.035], ["M9", 810.540, 69.035], ["M9", 810.540, 73.035], ["M9", 810.540, 77.035],
+  ["M9", 810.540, 81.035], ["M9", 804.540, 65.035], ["M9", 804.540, 69.035], ["M9", 804.540, 73.035],
+  ["M9", 804.540, 77.035], ["M9", 804.540, 81.035], ["M9", 66.540, 115.035], ["M9", 66.540, 119.035],
+  ["M9", 66.540, 123.035], ["M9", 66.540, 127.035], ["M9", 66.540, 131.035], ["M9", 60.540, 115.035],
+  ["M9", 60.540, 119.035], ["M9", 60.540, 123.035], ["M9", 60.540, 127.035], ["M9", 60.540, 131.035],
+  ["M9", 54.540, 115.035], ["M9", 54.540, 119.035], ["M9", 54.540, 123.035], ["M9", 54.540, 127.035],
+  ["M9", 54.540, 131.035], ["M9", 168.540, 115.035], ["M9", 168.540, 119.035], ["M9", 168.540, 123.035],
+  ["M9", 168.540, 127.035], ["M9", 168.540, 131.035], ["M9", 162.540, 115.035], ["M9", 162.540, 119.035],
+  ["M9", 162.540, 123.035], ["M9", 162.540, 127.035], ["M9", 162.540, 131.035], ["M9", 156.540, 115.035],
   ["M9", 156.540, 119.035], ["M9", 156.540, 123.035], ["M9", 156.540, 127.035], ["M9", 156.540, 131.035],
-  ["M9", 256.540, 115.035], ["M9", 256.540, 119.035], ["M9", 256.540, 123.035], ["M9", 256.540, 127.035],
-  ["M9", 256.540, 131.035], ["M9", 356.540, 115.035], ["M9", 356.540, 119.035], ["M9", 356.540, 123.035],
-  ["M9", 356.540, 127.035], ["M9", 356.540, 131.035], ["M9", 456.540, 115.035], ["M9", 456.540, 119.035],
-  ["M9", 456.540, 123.035], ["M9", 456.540, 127.035], ["M9", 456.540, 131.035], ["M9", 556.540, 115.035],
-  ["M9", 556.540, 119.035], ["M9", 556.540, 123.035], ["M9", 556.540, 127.035], ["M9", 556.540, 131.035],
-  ["M9", 656.540, 115.035], ["M9", 656.540, 119.035], ["M9", 656.540, 123.035], ["M9", 656.540, 127.035],
-  ["M9", 656.540, 131.035], ["M9", 756.540, 115.035], ["M9", 756.540, 119.035], ["M9", 756.540, 123.035],
-  ["M9", 756.540, 127.035], ["M9", 756.540, 131.035], ["M9", 856.540, 115.035], ["M9", 856.540, 119.035],
-  ["M9", 856.540, 123.035], ["M9", 856.540, 127.035], ["M9", 856.540, 131.035],
+  ["M9", 264.540, 115.035], ["M9", 264.540, 119.035], ["M9", 264.540, 123.035], ["M9", 264.540, 127.035],
+  ["M9", 264.540, 131.035], ["M9", 258.540, 115.035], ["M9", 258.540, 119.035], ["M9", 258.540, 123.035],
+  ["M9", 258.540, 127.035], ["M9", 258.540, 131.035], ["M9", 366.540, 115.035], ["M9", 366.540, 119.035],
+  ["M9", 366.540, 123.035], ["M9", 366.540, 127.035], ["M9", 366.540, 131.035], ["M9", 360.540, 115.035],
+  ["M9", 360.540, 119.035], ["M9", 360.540, 123.035], ["M9", 360.540, 127.035], ["M9", 360.540, 131.035],
+  ["M9", 354.540, 115.035], ["M9", 354.540, 119.035], ["M9", 354.540, 123.035], ["M9", 354.540, 127.035],
+  ["M9", 354.540, 131.035], ["M9", 468.540, 115.035], ["M9", 468.540, 119.035], ["M9", 468.540, 123.035],
+  ["M9", 468.540, 127.035], ["M9", 468.540, 131.035], ["M9", 462.540, 115.035], ["M9", 462.540, 119.035],
+  ["M9", 462.540, 123.035], ["M9", 462.540, 127.035], ["M9", 462.540, 131.035], ["M9", 456.540, 115.035],
+  ["M9", 456.540, 119.035], ["M9", 456.540, 123.035], ["M9", 456.540, 127.035], ["M9", 456.540, 131.035],
+  ["M9", 564.540, 115.035], ["M9", 564.540, 119.035], ["M9", 564.540, 123.035], ["M9", 564.540, 127.035],
+  ["M9", 564.540, 131.035], ["M9", 558.540, 115.035], ["M9", 558.540, 119.035], ["M9", 558.540, 123.035],
+  ["M9", 558.540, 127.035], ["M9", 558.540, 131.035], ["M9", 666.540, 115.035], ["M9", 666.540, 119.035],
+  ["M9", 666.540, 123.035], ["M9", 666.540, 127.035], ["M9", 666.540, 131.035], ["M9", 660.540, 115.035],
+  ["M9", 660.540, 119.035], ["M9", 660.540, 123.035], ["M9", 660.540, 127.035], ["M9", 660.540, 131.035],
+  ["M9", 654.540, 115.035], ["M9", 654.540, 119.035], ["M9", 654.540, 123.035], ["M9", 654.540, 127.035],
+  ["M9", 654.540, 131.035], ["M9", 768.540, 115.035], ["M9", 768.540, 119.035], ["M9", 768.540, 123.035],
+  ["M9", 768.540, 127.035], ["M9", 768.540, 131.035], ["M9", 762.540, 115.035], ["M9", 762.540, 119.035],
+  ["M9", 762.540, 123.035], ["M9", 762.540, 127.035], ["M9", 762.540, 131.035], ["M9", 756.540, 115.035],
+  ["M9", 756.540, 119.035], ["M9", 756.540, 123.035], ["M9", 756.540, 127.035], ["M9", 756.540, 131.035],
 ]

@@ -17,9 +17,12 @@ export ADDITIONAL_GDS   = $(PART_WORK)/results/asap7/rm_part/base/6_final.gds
 
 # Outline
 # A west block of 50 um, four partitions 8 um apart above an 8 um south
-# band, and a 76 um channel along the north side.
-export DIE_AREA  = 0 0 882.000 146.070
-export CORE_AREA = 0.540 0.540 881.442 145.530
+# band, and a 76 um channel along the north side. The length follows the
+# partition's width in its abstract, with 1.888 um left at the east end.
+PART_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(PART_VIEWS)/rm_part.lef 2>/dev/null)
+TOP_LENGTH := $(shell python3 -c 'print(round(50.0 + 4 * $(or $(PART_WIDTH),0) + 3 * 8.0 + 1.888, 3))')
+export DIE_AREA  = 0 0 $(TOP_LENGTH) 146.070
+export CORE_AREA = 0.540 0.540 $(shell python3 -c 'print(round($(TOP_LENGTH) - 0.558, 3))') 145.530
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
@@ -74,8 +77,12 @@ export ECO_HOLD_MARGIN  = 8
 export ECO_SETUP_MARGIN = 10
 
 # Cuts read at global route, in the north channel beside the west block,
-# over each partition and at the east end
-export CUT_LINES = R8_west 55 70.6 146 R8_part1 315 70.6 146 R8_part2 525 70.6 146 R8_east 870 70.6 146
+# over the west part of u_part1 and u_part2, and at the east end
+CUT_PART1 := $(shell python3 -c 'print(round(58.0 + 1.275 * $(or $(PART_WIDTH),0), 1))')
+CUT_PART2 := $(shell python3 -c 'print(round(66.0 + 2.278 * $(or $(PART_WIDTH),0), 1))')
+CUT_EAST  := $(shell python3 -c 'print(round($(TOP_LENGTH) - 12.0, 1))')
+export CUT_LINES = R8_west 55 70.6 146 R8_part1 $(CUT_PART1) 70.6 146 R8_part2 $(CUT_PART2) 70.6 146 \
+  R8_east $(CUT_EAST) 70.6 146
 
 # Final report
 export PRE_FINAL_REPORT_TCL  = $(TOP_DIR)/grid_rc.tcl
