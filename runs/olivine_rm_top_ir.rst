@@ -67,7 +67,8 @@ under the M8 straps, which stand 23 um apart for each net.
 What the next pass changes
 --------------------------
 
-These were not built or measured in this pass:
+The next pass built a new grid (runs/olivine_rm_top_grid.rst). The list
+below is the plan as it stood after this run:
 
 * M7 straps of each net at a finer pitch over the partitions, with a
   strap of each net over each partition's centre line;
