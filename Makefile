@@ -160,9 +160,9 @@ Layout pictures
    :width: 100%
 
    Static drop on VDD of the top from the sign-off analysis of run
-   $(PICTURES_RUN_olivine_rm), the worst node in each pixel. The analysis
-   draws each partition and register file at one node in the middle of its
-   supply pins, shown as a small square in its grey outline.
+   $(PICTURES_RUN_olivine_rm), the worst node in each pixel. The voltage
+   file gives each partition and register file one node, shown as a small
+   square in its grey outline.
 
 .. figure:: rm_part_cells.png
    :width: 100%

@@ -1,13 +1,20 @@
 Integration notes
 =================
 
-OLIVINE-RM is delivered as a hard block, ``olivine_rm``, that contains four
-placements of the hard partition ``rm_part``. You place the block as a strip
-of 880 by 146 um between the two halves of the thread-cluster array, with port
-A facing half A on the north edge and port B facing half B on the south edge.
+OLIVINE-RM is the ring manager of the packet engine. It keeps 1,024 rings of
+64-bit buffer descriptors for the 256 threads of the thread-cluster array and
+serves their puts and gets on two command ports, one for each cluster half,
+at up to 16 entries per cycle. You receive it as one hard block,
+``olivine_rm``, which contains four placements of the hard partition
+``rm_part`` (``u_part0`` to ``u_part3``). The block is a strip of 822.6 by
+146.07 um that is placed between the two halves of the cluster array, with
+port A on the north edge facing half A and port B on the south edge facing
+half B. It is built in ASAP7 and closed at 800 MHz at the slow corner
+(0.63 V, 100 C).
+
 The ports and registers are specified in the Interface page, and the design
-and its budgets in the Design plan. This page lists what you need to connect,
-clock, reset, test and power the block.
+and its budgets in the Design plan. The partition is signed off. The top is
+not, because its static IR drop still fails (see Known limits).
 
 Hand-off views
 --------------
@@ -76,6 +83,13 @@ constant.
 The kit's extraction rules hold a single model, so the routing is extracted
 once and the same SPEF serves the slow, typical and fast corners.
 
+The mode constraints place each port budget at the mean clock arrival of the
+port registers (``-reference_pin``) through a helper of the sign-off
+command, which they source from ``/opt/signoff/sdc.tcl``. Your timer can read
+them only with that helper, so time the block in the chip from its Liberty
+models, and take the constraints as the record of the budgets. Writing them
+out resolved was tried, and the written file dropped the reference pins.
+
 ``make views`` checks what it collects. The top's GDS must hold the
 partition's layout four times, drawn as in the partition's own GDS, and
 ``make views-reload`` reads each abstract and Liberty model into a fresh
@@ -90,139 +104,523 @@ you receive, is therefore an estimate.
 Pins
 ----
 
+Every pin is on the north, south or west edge, and the east edge has none.
+The pins of each edge are spread evenly along it and alternate between two
+layers. The tables below give them in their order along each edge, and the
+positions in the text are approximate. The exact position and layer of every
+pin are in the LEF abstract.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 12 20 24 14 14 16
 
    * - Edge
+     - Order
+     - Span
+     - Pitch
+     - Layers
      - Pins
    * - North
-     - ``cmda_*``, ``rspa_*``, ``wakea_*`` (1,071 pins), in the bit order of
-       cluster half A, spread over the whole edge
+     - west to east
+     - x = 1.4 to 821.2 um
+     - 0.77 um
+     - M5, M7
+     - 1,071
    * - South
-     - ``cmdb_*``, ``rspb_*``, ``wakeb_*`` (1,071 pins), in the bit order of
-       cluster half B, spread over the whole edge
+     - west to east
+     - x = 1.4 to 821.2 um
+     - 0.77 um
+     - M5, M7
+     - 1,071
    * - West
-     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_*``, ``tck``,
-       ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``,
-       ``scan_in[13:0]``, ``scan_out[13:0]``
+     - south to north
+     - y = 2.6 to 143.5 um
+     - 1.17 um
+     - M4, M6
+     - 121
    * - East
+     -
+     -
+     -
+     -
      - none
 
-The block routes signals up to M7, and M8 and M9 carry its power grid, so keep
-chip signal routing off the block. The pin layers and positions are in the LEF
-abstract.
+The block routes signals up to M7, and M8 and M9 over it carry only its power
+grid, so keep chip signal routing off the block. The budget column gives your
+share of the period in the ``func`` and ``bist`` modes, and the Port budgets
+section gives every mode.
+
+North and south edges
+~~~~~~~~~~~~~~~~~~~~~
+
+The north edge carries port A. The south edge carries port B in the same
+order, with ``cmdb_``, ``rspb_`` and ``wakeb_`` in place of ``cmda_``,
+``rspa_`` and ``wakea_``. The wake-up pins take the first 8 um at the west
+end, next to the walkers in the west block. Data bits 0 to 255 follow up to
+about x = 399 um, with the command and the response bit of each index side by
+side. The control fields of the port lie between about 400 and 430 um, near
+the middle of the edge, and data bits 256 to 511 fill the edge from there to
+the east end. Within a bus the bits rise from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 10 12 10 16
+
+   * - Order
+     - Pins
+     - Dir
+     - Width
+     - Clock
+     - Budget
+   * - 1
+     - ``wakea_valid``
+     - out
+     - 1
+     - ``clk``
+     - 600 ps
+   * - 2 to 9
+     - ``wakea_thread[0]`` to ``wakea_thread[7]``
+     - out
+     - 8
+     - ``clk``
+     - 600 ps
+   * - 10 to 521
+     - ``cmda_data[i]`` and ``rspa_data[i]`` in turn, for i = 0 to 255
+     - in, out
+     - 2 x 256
+     - ``clk``
+     - 450 ps
+   * - 522
+     - ``cmda_valid``
+     - in
+     - 1
+     - ``clk``
+     - 450 ps
+   * - 523
+     - ``cmda_ready``
+     - out
+     - 1
+     - ``clk``
+     - 450 ps
+   * - 524 to 533
+     - ``cmda_ring[0]`` to ``cmda_ring[9]``
+     - in
+     - 10
+     - ``clk``
+     - 450 ps
+   * - 534 to 535
+     - ``cmda_op[0]``, ``cmda_op[1]``
+     - in
+     - 2
+     - ``clk``
+     - 450 ps
+   * - 536 to 539
+     - ``cmda_count[0]`` to ``cmda_count[3]``
+     - in
+     - 4
+     - ``clk``
+     - 450 ps
+   * - 540 to 547
+     - ``cmda_thread[0]`` to ``cmda_thread[7]``
+     - in
+     - 8
+     - ``clk``
+     - 450 ps
+   * - 548
+     - ``rspa_valid``
+     - out
+     - 1
+     - ``clk``
+     - 450 ps
+   * - 549 to 556
+     - ``rspa_thread[0]`` to ``rspa_thread[7]``
+     - out
+     - 8
+     - ``clk``
+     - 450 ps
+   * - 557 to 559
+     - ``rspa_status[0]`` to ``rspa_status[2]``
+     - out
+     - 3
+     - ``clk``
+     - 450 ps
+   * - 560 to 1,071
+     - ``cmda_data[i]`` and ``rspa_data[i]`` in turn, for i = 256 to 511
+     - in, out
+     - 2 x 256
+     - ``clk``
+     - 450 ps
+
+Each wake-up port serves one cluster half, so ``wakea_thread[7]`` is always 0
+and ``wakeb_thread[7]`` always 1.
+
+West edge
+~~~~~~~~~
+
+The west edge carries the clocks, the resets, the scan pins, the register
+port and the TAP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 10 10 12 16
+
+   * - Order
+     - Pins
+     - Dir
+     - Width
+     - Clock
+     - Budget
+   * - 1
+     - ``clk``
+     - in
+     - 1
+     -
+     - clock
+   * - 2
+     - ``rst_n``
+     - in
+     - 1
+     - none
+     - 1.25 ns max delay
+   * - 3
+     - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - 450 ps
+   * - 4 to 17
+     - ``scan_in[0]`` to ``scan_in[13]``
+     - in
+     - 14
+     - ``clk``
+     - 450 ps
+   * - 18 to 31
+     - ``scan_out[0]`` to ``scan_out[13]``
+     - out
+     - 14
+     - ``clk``
+     - hold only
+   * - 32
+     - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - 4 ns
+   * - 33 to 48
+     - ``reg_addr[0]`` to ``reg_addr[15]``
+     - in
+     - 16
+     - ``reg_clk``
+     - 4 ns
+   * - 49
+     - ``reg_clk``
+     - in
+     - 1
+     -
+     - clock
+   * - 50 to 81
+     - ``reg_rdata[0]`` to ``reg_rdata[31]``
+     - out
+     - 32
+     - ``reg_clk``
+     - 4 ns
+   * - 82
+     - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - 4 ns
+   * - 83
+     - ``reg_rst_n``
+     - in
+     - 1
+     - none
+     - 1.25 ns max delay
+   * - 84 to 115
+     - ``reg_wdata[0]`` to ``reg_wdata[31]``
+     - in
+     - 32
+     - ``reg_clk``
+     - 4 ns
+   * - 116
+     - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 4 ns
+   * - 117
+     - ``tck``
+     - in
+     - 1
+     -
+     - clock
+   * - 118
+     - ``trst_n``
+     - in
+     - 1
+     - none
+     - 1.25 ns max delay
+   * - 119
+     - ``tms``
+     - in
+     - 1
+     - ``tck`` rising
+     - 10 ns
+   * - 120
+     - ``tdi``
+     - in
+     - 1
+     - ``tck`` rising
+     - 10 ns
+   * - 121
+     - ``tdo``
+     - out
+     - 1
+     - ``tck`` falling
+     - 10 ns
 
 Clocks
 ------
 
+The block has three clocks, each from its own pin on the west edge. The
+constraints define no generated clock, and the block builds its own clock
+trees from these pins.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 12 14 14 14 46
 
    * - Clock
      - Frequency
-     - Notes
+     - Period, ``func`` and ``bist``
+     - Period, ``shift``
+     - Source
    * - ``clk``
-     - 800 MHz, 100 MHz in scan shift
-     - core clock of the block and of the clusters' command, response and
-       wake-up ports
+     - 800 MHz
+     - 1.25 ns
+     - 10 ns
+     - your core clock, the clock of the cluster ports that face the block.
+       It clocks the top and all four partitions.
    * - ``reg_clk``
      - 100 MHz
-     - register port, asynchronous to ``clk``
+     - 10 ns
+     - 10 ns
+     - the clock of the register host, asynchronous to ``clk`` outside
+       shift
    * - ``tck``
      - up to 50 MHz
-     - TAP, asynchronous to ``clk``
+     - 20 ns
+     - 20 ns
+     - the chip's test clock, asynchronous to ``clk``. ``tms`` and ``tdi``
+       are sampled on its rising edge, and ``tdo`` changes on its falling
+       edge.
 
-Every clock has a setup uncertainty of 40 ps and a hold uncertainty of 8 ps in
-the block's constraints. The block builds its own clock trees. Balance your
-tree to the ``clk`` pin with the insertion delay given in the Liberty model,
-so that the port budgets below hold at the cluster flops.
+Every clock has a setup uncertainty of 40 ps and a hold uncertainty of 8 ps
+in every mode.
+
+Port budgets count from the mean arrival of the clock at the block's port
+registers, not from the clock pin. Balance your tree to the ``clk`` pin with
+the insertion delay given in the Liberty model, so that the budgets hold at
+the cluster flops. In the final layouts the port-path registers lie within
+24.9 ps of their mean, and the mean arrivals of the top and the partitions
+lie 17 to 22 ps apart (own flat-timing check on top-24 with part-20).
+
+In shift mode, drive ``clk`` and ``reg_clk`` from one 10 ns clock, in phase.
+The scan chains pass from ``reg_clk`` flops into ``clk`` flops through a
+lockup latch, and the shift constraints time the two as one clock.
 
 Port budgets
 ------------
 
 The block's constraints give each port an external delay, which is your share
-of the period. The block keeps the rest, less the 40 ps uncertainty. The
-minimum delay of every port is 0, so the block meets hold with inputs that
-change right at the clock edge, and your logic must meet hold against outputs
-that change at the edge plus the block's minimum clock-to-output.
+of the period. The block keeps the rest, less the 40 ps setup uncertainty.
+The minimum external delay of every port is 0, so the block meets hold with
+inputs that change right at the clock edge, and your logic must meet hold
+against outputs that change at the edge plus the block's minimum
+clock-to-output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 20 20 18
+   :widths: 30 8 12 14 14 22
 
    * - Ports
+     - Dir
      - Clock
+     - Modes
      - Your share
      - Block's share
-     - Period
-   * - ``cmd*_*`` inputs
+   * - ``cmd*_valid``, ``cmd*_ring``, ``cmd*_op``, ``cmd*_count``,
+       ``cmd*_thread``, ``cmd*_data``
+     - in
      - ``clk``
+     - every mode
      - 450 ps
-     - 760 ps
-     - 1.25 ns
+     - 760 ps, 9,510 ps in ``shift``
    * - ``cmd*_ready``, ``rsp*_*``
+     - out
      - ``clk``
+     - every mode
+     - 450 ps
+     - 760 ps, 9,510 ps in ``shift``
+   * - ``wake*_*``
+     - out
+     - ``clk``
+     - every mode
+     - 600 ps
+     - 610 ps, 9,360 ps in ``shift``
+   * - ``scan_en``, ``scan_in*``
+     - in
+     - ``clk``
+     - ``func``, ``bist``
      - 450 ps
      - 760 ps
-     - 1.25 ns
-   * - ``wake*_*``
+   * - ``scan_en``, ``scan_in*``
+     - in
      - ``clk``
-     - 600 ps
-     - 610 ps
-     - 1.25 ns
-   * - ``reg_*``
-     - ``reg_clk``
+     - ``shift``
      - 4 ns
-     - 5.96 ns
-     - 10 ns
+     - 5,960 ps
+   * - ``scan_out*``
+     - out
+     - ``clk``
+     - ``shift``
+     - 4 ns
+     - 960 ps after the falling edge
+   * - ``scan_out*``
+     - out
+     - ``clk``
+     - ``func``, ``bist``
+     - hold only
+     - setup not checked
+   * - ``reg_req``, ``reg_we``, ``reg_addr*``, ``reg_wdata*``
+     - in
+     - ``reg_clk``
+     - every mode
+     - 4 ns
+     - 5,960 ps
+   * - ``reg_ack``, ``reg_rdata*``
+     - out
+     - ``reg_clk``
+     - every mode
+     - 4 ns
+     - 5,960 ps
    * - ``tms``, ``tdi``
-     - ``tck``
+     - in
+     - ``tck`` rising
+     - every mode
      - 10 ns
-     - 9.96 ns
-     - 20 ns
+     - 9,960 ps
    * - ``tdo``
-     - ``tck``, falling edge
+     - out
+     - ``tck`` falling
+     - every mode
      - 10 ns
-     - 9.96 ns
-     - 20 ns
+     - 9,960 ps
+   * - ``rst_n``, ``reg_rst_n``, ``trst_n``
+     - in
+     - none
+     - every mode
+     -
+     - 1.25 ns to the first load, no hold check
 
-``tdo`` changes on the falling edge of ``tck``, and its output delay is taken
-from that edge. The port budgets of ``cmd*``, ``rsp*`` and ``wake*`` apply in
-the ``func`` and ``bist`` modes, and those of the register port and the TAP in
-every mode.
+Every scan chain ends in a lockup latch that is open while ``clk`` is low, so
+``scan_out`` moves half a cycle after the rising edge. In ``shift`` its data
+has the half period less your 4 ns. Outside ``shift`` nothing reads it, and
+only its hold is checked. The output delay of ``tdo`` counts from the falling
+edge of ``tck``.
+
+The constraints drive every input, the clocks included, with a
+``BUFx4_ASAP7_75t_R`` and load every output with 4 fF. If your drivers are
+weaker or your loads larger, time the block from its Liberty models with your
+own values.
+
+The final layouts meet every budget in every mode at the slow and fast
+corners, with these worst slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Timing
+     - Setup
+     - Hold
+     - Run
+   * - ``rm_part`` alone
+     - +32.9 ps
+     - +8.6 ps
+     - part-full-6
+   * - ``olivine_rm`` with the partitions' timing models
+     - +64.9 ps
+     - +11.4 ps
+     - top-full-6
+   * - flat across both levels
+     - +67.3 ps
+     - +8.6 ps
+     - own flat-timing check on top-24 with part-20
 
 Resets and start-up
 -------------------
 
-Each clock domain has its own active-low reset. Each reset is asserted
-asynchronously and released inside the block. The logic behind every reset
-is reset synchronously, so hold each reset low for at least 4 cycles of its
-clock with the clock running. The three resets may be released in any order.
+Each clock domain has its own active-low reset, and you can release the three
+in any order. ``rst_n`` and ``reg_rst_n`` are each sampled by a two-flop
+synchronizer in their own clock, so you can drive them without regard to that
+clock, and they act only while it runs. ``trst_n`` clears the TAP registers
+directly, without a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 62
+
+   * - Reset
+     - Clock
+     - Hold low
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - 4 cycles, 24 at power-up
+     - ``cmda_ready`` and ``cmdb_ready`` fall at the third or fourth rising
+       edge of ``clk`` after ``rst_n`` falls. Every command already
+       transferred is answered at its normal latency during a drain of 16
+       cycles. Then every ring, every get in flight, every parked thread and
+       every wake-up not yet sent is dropped, and a BIST run in progress
+       stops without done or fail. After ``rst_n`` rises, each partition
+       clears its descriptors in 128 cycles, and the command ports open
+       within 200 cycles of the rise. A register request is held without
+       acknowledge until then.
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 cycles
+     - ``reg_ack`` falls at the third or fourth rising edge of ``reg_clk``,
+       and ``reg_req`` is ignored until the release. A write whose request
+       falls with the reset is carried out entirely or not at all. The core
+       and the TAP are not affected.
+   * - ``trst_n``
+     - ``tck``
+     - 4 cycles
+     - The TAP goes to Test-Logic-Reset with ``IDCODE`` loaded and test mode
+       off, as soon as ``trst_n`` falls. A BIST run in progress is aborted,
+       and the core is restored as after a run. Hold ``tms`` high while
+       ``trst_n`` rises.
 
 Start the block in this order:
 
 #. Run ``clk``, ``reg_clk`` and ``tck``, and hold ``rst_n`` low for at least
-   24 ``clk`` cycles and ``reg_rst_n`` and ``trst_n`` for at least 4 cycles of
-   their clocks. Until the core reset has passed the drain, the response and
-   wake-up outputs are not defined, so ignore them while ``rst_n`` is low
-   after power-up. The TAP reset is
-   needed at power-up, because until then the TAP may hold any instruction,
-   including ``SCAN`` (test mode) or ``MBIST``. Five ``tck`` cycles with
-   ``tms`` high also reset the TAP.
-#. Release the resets. The command ports open within 200 ``clk`` cycles of
-   the rise of ``rst_n``.
+   24 ``clk`` cycles and ``reg_rst_n`` and ``trst_n`` for at least 4 cycles
+   of their clocks. Ignore the response and wake-up outputs while ``rst_n``
+   is low after power-up, because they are not defined until the core reset
+   has passed the drain. The TAP reset is needed at power-up, because until
+   then the TAP may hold any instruction, including ``SCAN`` (test mode) or
+   ``MBIST``. Five ``tck`` cycles with ``tms`` high also reset the TAP.
+#. Release the resets, with ``tms`` high.
 #. Configure the rings through the register port. A register request is held
    without acknowledge until the core is ready, so software can start right
    after the reset and simply wait for ``reg_ack``.
 #. Let the clusters issue commands once ``cmda_ready`` and ``cmdb_ready`` are
    high.
 
-A core reset alone (``rst_n``) closes the command ports, answers every command
-already transferred, and then clears every ring. Software must configure the
-rings again. ``reg_rst_n`` alone resets only the register port, and ``trst_n``
-alone resets only the TAP, except that it aborts a BIST run.
+A request or command offered in the first cycle after its port's reset, clear
+or restore has ended is taken. After a core reset alone, software must
+configure the rings again.
 
 What the block expects of the clusters
 --------------------------------------
@@ -242,6 +640,91 @@ What the block expects of the clusters
 * Software gives the rings of one partition (ring IDs equal modulo 4) blocks
   that do not overlap.
 * ``scan_en`` and ``scan_in`` are held at 0 in functional use.
+
+Bumps and supply
+----------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. It has no
+pads, no other supply and no supply pins at its edges, and it takes both nets
+from the chip's bumps directly on its M9 straps. Timing is closed at the
+kit's slow corner (0.63 V, 100 C) and fast corner (0.77 V, 0 C). Power and
+static drop are analysed at the typical corner (0.7 V, 25 C), so a drop in
+percent is a share of 0.7 V.
+
+The bumps lie on a 50 um grid over the whole strip, 17 columns by 3 rows,
+26 on ``VDD`` and 25 on ``VSS``. They alternate between ``VDD`` and ``VSS`` along each row
+and each column, in a checkerboard. The strip is only three bumps tall, and
+the checkerboard gives each net a bump in every 50 um column along it, where
+columns of one net would leave 100 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Row
+     - y
+     - Columns at x = 11.04 + 100 k um
+     - Columns at x = 61.04 + 100 k um
+   * - North
+     - 123.035 um
+     - ``VDD``
+     - ``VSS``
+   * - Middle
+     - 73.035 um
+     - ``VSS``
+     - ``VDD``
+   * - South
+     - 23.035 um
+     - ``VDD``
+     - ``VSS``
+
+Coordinates are from the block's lower-left corner, with k from 0 to 8 in
+the first column and 0 to 7 in the second, as in the sign-off configuration
+of layout top-24. Each column lies midway between a ``VDD`` and a ``VSS``
+strap on M9, so the columns move with those straps. Each bump lands on the
+M9 straps of its net under a 16 um pad, two or three of them, and the
+block's sign-off feeds the net at five points along each (345 points on
+``VDD`` and 340 on ``VSS``). The straps are in the LEF abstract and the GDS.
+
+From the bumps, the top's grid is a mesh of 2 um straps on M9 (vertical) and
+M8 (horizontal), each net taking one strap every 6 um on both layers. Over
+each partition, M7 straps of 0.544 um, one of each net every 5.4 um, join
+the mesh to the partition's M6 supply pins. The top's own cells reach the
+mesh through M3 straps every 10.8 um a net, and each wait-list macro through
+three M5 straps a net over its M4 pins. Each partition has its own grid of
+M1 and M2 rails with M5 and M6 straps. The Design plan, section Power, gives
+the drop budget of each part of the grid.
+
+The block's static drop budget is 3% per rail at 1.25 times its peak
+workload, within the block, from the bumps to the cells. Your package and
+bump drop is outside it. At the workload's own power the budget is 2.4%,
+shared as 1.8% at the top and 0.6% in a partition, because the drops of the
+two levels add. The peak workload runs port A on one ring of ``u_part0`` and
+port B on one ring of ``u_part1``, each with an 8-entry command every cycle,
+alternating ``PUT`` and ``GET``. The measured drops are under Known limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Power in the peak workload
+     - Measured
+     - Run
+   * - whole block
+     - 215.6 mW
+     - top-full-6
+   * - one partition (``u_part0``, at full rate)
+     - 45.8 mW
+     - part-full-6
+   * - the top's own cells and wait-list macros
+     - 32.5 mW
+     - top-full-6, less four partitions
+
+The top's run counts every partition at the power of ``u_part0``, although
+the workload keeps only ``u_part0`` and ``u_part1`` busy, so 215.6 mW is an
+upper figure for that workload. Every SRAM macro counts with 1.5 mW, the
+specification's figure for an accessed macro, so these figures are
+estimates.
 
 Scan test
 ---------
@@ -270,10 +753,64 @@ inversions returns the bits shifted in inverted. The table marks those chains.
 Memory BIST
 -----------
 
-The block tests its 42 macros with March C- at the speed of ``clk``. The
-clusters need not stop. The block closes the command and register ports
+The block tests its 42 macros with March C- at the speed of ``clk``. Each
+partition has one engine for its ten macros, and the top has one for the two
+wait-list files. You start a run and read its result through the TAP alone.
+The clusters need not stop. The block closes the command and register ports
 itself, answers the commands already transferred, and sends the wake-ups
-already due before the run starts.
+already due before the engines start.
+
+The TAP has a 4-bit instruction register, which captures 0b0001. Codes are
+shifted in with bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Code
+     - Instruction
+     - Data register
+     - Use in the BIST
+   * - 0b1000
+     - ``MBIST``
+     - 6 bits
+     - The Update-IR that loads it starts a run. Its data register reads the
+       status.
+   * - 0b0010
+     - ``IDCODE``
+     - 32 bits
+     - Selected after a TAP reset, and reads 0x10001001. Loading it leaves
+       ``MBIST`` and aborts a run that is still going.
+   * - 0b1111
+     - ``BYPASS``
+     - 1 bit
+     - Loading it, or any other code but ``MBIST``, acts as ``IDCODE`` does
+       on a run.
+
+The ``MBIST`` data register captures the status below and ignores what you
+shift in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - done
+     - The run has finished and every fail bit is final.
+   * - 1
+     - fail, top
+     - A miscompare in the two wait-list register files.
+   * - 2 to 5
+     - fail, partitions
+     - A miscompare in ``u_part0`` to ``u_part3``, one bit each.
+
+A fail bit names the group of macros that failed. It does not tell which
+macro of the group.
+
+Start a run once ``cmda_ready`` and ``cmdb_ready`` are high after reset, then:
 
 #. Load the ``MBIST`` instruction. The Update-IR starts the run.
 #. Read the 6-bit ``MBIST`` data register with Capture-DR and Shift-DR,
@@ -288,38 +825,133 @@ already due before the run starts.
    sends one wake-up to every thread that was parked before the run.
 #. Configure the rings again before use.
 
-Loading another instruction or resetting the TAP before done is 1 aborts the
-run. The core is restored in the same way, and the fail bits of an aborted
-run have no meaning. A core reset during a run stops it, and neither done nor
-fail is reported.
+Take the fail bits from the same capture in which done is 1. Done is set at
+least 32 ``clk`` cycles after the last fail bit is final, and every status bit
+crosses into ``tck`` through its own synchronizer, so that capture always
+holds the final fail bits. Done and fail keep their values until the next run
+starts.
 
-Power
------
+Measured run
+~~~~~~~~~~~~
 
-The block takes VDD and VSS from the chip's bumps, which must lie on a 50 um
-grid over the whole strip, alternating VDD and VSS in a checkerboard, and
-land on the block's M9 straps. The strip is only three bumps tall, so a
-checkerboard keeps each rail's bumps 50 um apart along it, where columns
-would leave 100 um. The block's sign-off feeds each bump along the strap of
-its net under a 16 um pad; ``scripts/bumps.py`` lists those points from the
-top's DEF. The straps and their offsets are in the LEF abstract and the GDS.
-The block has no pads and no other supply.
+``make bist-gates`` runs this sequence in the simulator on the final netlists
+of the top and of the partition, with the kit's cell models and the
+project's macro models, and without timing. The core is idle during the run,
+with no command in flight and no thread parked. The clocks are the
+testbench's own: ``clk`` at 800 MHz, ``tck`` at 49.7 MHz and ``reg_clk`` at
+99.3 MHz, drifting against each other. The target writes its summary lines
+to ``runs/``, headed by the checksums of the two netlists that it ran.
 
-The block's static IR drop budget is 3% per rail at 1.25 times its peak
-workload, within the block, from the bumps to the cells. Your package and bump
-drop is outside that budget. The peak workload runs both ports at full rate,
-each on one ring of its own partition, alternating 8-entry ``PUT`` and ``GET``.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
 
-Open items
-----------
+   * - Event, counted from the Update-IR that loads ``MBIST``
+     - ``clk`` cycles
+     - Time at 800 MHz
+   * - every partition's engine reports done
+     - 2,585
+     - 3.23 us
+   * - the status capture that first holds done (17th poll)
+     - 2,896
+     - 3.62 us
+   * - limit for the run
+     - 20,000
+     - 25 us
 
-Both levels are routed to GDS. The partition is signed off; the README's
-status section and ``signoff/pending`` list what is open at the top, with
-its figures. These hold for every release of this pass:
+The command ports opened 21 ``clk`` cycles after the Update-IR that loaded
+``IDCODE``. The test time grows with the drain before the engines start,
+which the wake-ups already due bound to 600 cycles (Design plan, Memory
+BIST), so a run started in mid-traffic can take up to about 600 cycles more.
 
-* ``LANES`` is 8, the largest value, and the ``BLOCK_ID`` register reports it.
-* The figures through the SRAM macros are estimates, because the macros
-  have typical views only.
-* The partition's utilization is 42.3 % against the planned 53 %, because
-  it has fewer cells than planned. Its outline is the planned one, so the
-  top's floorplan is unchanged.
+The same target also runs the test with a fault in the model of bank 5 of
+``u_part2``, which flips bit 0 of the last read of the run. That run reads
+done with fail bit 4 set (``u_part2``) and no other, which shows that a
+miscompare at the very end of the run still reaches the status before done.
+
+Abort and restore
+~~~~~~~~~~~~~~~~~
+
+Interface, Memory BIST and Interface, Resets give the rules below.
+
+* Loading any other instruction, or a TAP reset (``trst_n`` low, or five
+  ``tck`` cycles with ``tms`` high), while the run is going aborts it. The
+  fail bits of an aborted run have no meaning.
+* When the engines stop, after a complete run or an abort, the core is
+  restored to its state after reset. Every ring is cleared, and every thread
+  that was parked before the run receives exactly one wake-up.
+* The command and register ports open again once the restore is complete
+  and the TAP no longer holds ``MBIST``. Register requests are held without
+  acknowledge until then.
+* Load ``MBIST`` again only after the command ports have opened. A load
+  during the restore starts no run, and its done bit never rises. Note that
+  the restore after an abort starts only after the wake-ups that were due
+  have been sent, so it can still be going when the TAP has already loaded
+  the next instruction.
+* A core reset (``rst_n``) during a run stops it, and neither done nor fail is
+  reported. The command ports then stay closed until the TAP leaves
+  ``MBIST``.
+
+Aborts, a core reset during a run and a load during the restore are run in
+the RTL testbench (``test=mbist_abort``), and a TAP reset during a run in
+``test=reset_tap``. None of them was simulated on the netlists.
+
+Known limits
+------------
+
+The partition ``rm_part`` is signed off (SIGNOFF PASS in part-full-6). The top
+``olivine_rm`` passed 28 checks of its last whole run, top-full-6, and its
+static drop meets the limit (1.17 % on ``VDD`` and 0.86 % on ``VSS`` against
+1.8 %). Its ir check failed on two items of the open list that no longer
+failed, which are now removed, so the top is not signed off until a whole run
+reads SIGNOFF PASS. The table gives the figures that differ from the plan,
+with the run that measured them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 36 22
+
+   * - Item
+     - Plan
+     - Measured
+     - Run
+   * - top cells
+     - 16,000 first, 25,264 synthesized in the corrected plan
+     - 25,269 synthesized, 83,225 placed and routed (45,933 of them
+       buffers)
+     - top-full-6, top-24
+   * - partition cells
+     - 24,000 first, 19,436 placed in the corrected plan
+     - 11,984 synthesized, 19,712 placed and routed
+     - part-full-6, part-20
+   * - partition utilization at placement
+     - 53 %
+     - 47.6 % at placement, 53.3 % at the final layout
+     - part-20
+   * - port B's command registers
+     - in the south band
+     - about half in the south band, the rest in the north channel
+     - top-24, top-5
+   * - DRC
+     - the whole layout
+     - the deck ran on 249 of the top's 1,245 windows and 36 of the
+       partition's 133
+     - top-full-6, part-full-6
+
+The top's extra cells are mostly repeaters on the runs of up to 770 um along
+the strip, and hold buffers. Fencing port B's registers into the south band
+made setup worse (-1,781 ps at global route in top-5), so placement puts them
+where timing is best. ``reg_addr[1:0]`` are byte-address bits that the block
+never reads, with no wire beyond the port, so they have nothing to time, and
+the flat-timing check reports them as unloaded inputs.
+
+The drop analysis draws a partition's current at the middle of each of its
+supply pin shapes. The partition's M6 straps are therefore declared as pin
+pieces of 5.4 um, 204 a net, and the top reaches each with an M7 strap. If
+your flow reads the partition's abstract, it finds these pieces as its
+supply pins, and the metal under them is the partition's continuous M6
+straps.
+
+``LANES`` is 8, the largest value, and the ``BLOCK_ID`` register reports it.
+Every timing figure through an SRAM macro is an estimate, because the macros
+have typical views only.

@@ -432,9 +432,12 @@ partition like a command from a third port.
 Resets
 ------
 
-Each clock domain has its own reset. Each reset is asserted asynchronously and
-is released inside the block through a synchronizer. Hold a reset low for at
-least 4 cycles of its clock, with the clock running. At power-up, hold
+Each clock domain has its own active-low reset. ``rst_n`` and ``reg_rst_n``
+are sampled by a two-flop synchronizer on their own clock, so both their
+assertion and their release take effect two clock edges later. ``trst_n``
+clears the TAP at once and is released on ``tck``, so hold ``tms`` high while
+it rises. Hold a reset low for at least 4 cycles of its clock, with the clock
+running. At power-up, hold
 ``rst_n`` low for at least 24 ``clk`` cycles. The core reset follows the drain
 of the command pipeline, so until it arrives the response and wake-up
 outputs of a block that has just powered up are not defined and can pulse.

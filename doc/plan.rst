@@ -30,17 +30,26 @@ Levels and sizes
    * - ``rm_part``
      - command pipeline, descriptor state, hazard scoreboard, entry banks
        with rotation, memory BIST, 8 scan chains
-     - 24,000
+     - 19,436 placed
      - 2 ``fakeregfile_128x64`` (descriptors), 8 ``fakeram_256x64``
        (entries)
    * - ``olivine_rm``
      - command ports, request and response crossbars, wait list and
        walkers, register port, TAP, top BIST, reset controllers, 6 scan
        chains
-     - 16,000
+     - 25,264 synthesized
      - 2 ``fakeregfile_128x64`` (wait list)
 
-Four partitions and the top give 112,000 cells and 42 macros. The parameter
+The sizes first planned were 24,000 and 16,000 cells. They were corrected at
+RTL freeze to what the frozen RTL gives: 19,436 cells in the partition's
+final layout (part-15), and 25,258 standard cells and 6 macros in the top's
+synthesis, about 6,200 of them inverters beside flops that have an inverted
+output only. The top's placed and routed count is larger again (88,680 in
+top-19), because the long runs along the strip are buffered. The limits'
+cell ceilings (48,000 and 32,000) stay at twice the first planned sizes and
+bound only the size check.
+
+Four partitions and the top hold 42 macros. The parameter
 ``LANES`` sets the number of 64-bit entry lanes of a partition. It is planned
 at 8 and may be set from 4 to 8 after the first synthesis, to come nearest the
 planned size. Note that the throughput target of 16 entries per cycle is only
@@ -562,11 +571,11 @@ Resets
 
 Each clock domain has its own reset controller. The logic behind every
 controller uses synchronous reset, because the ASAP7 scan flops have no reset
-pin, so a reset takes effect only while its clock runs. ``reg_rst_n`` and
-``trst_n`` are asserted asynchronously at their synchronizer and released
-through it. ``rst_n`` is synchronized to ``clk`` on both edges, so no
-asynchronous path enters the core, and every output to the clusters changes
-only at a ``clk`` edge.
+pin, so a reset takes effect only while its clock runs. ``rst_n`` and
+``reg_rst_n`` are synchronized to their clocks on both edges by two-flop
+synchronizers, so no asynchronous path enters the core or the register port,
+and every output to the clusters changes only at a ``clk`` edge. ``trst_n``
+clears the TAP's registers asynchronously and is released on ``tck``.
 
 Core reset
 ~~~~~~~~~~
@@ -721,32 +730,41 @@ the row of partitions and the west block.
 
    * - Part
      - Size
-   * - south band (port B registers)
+   * - south band (cells at the south pins)
      - 8 um
    * - partition row
-     - 62 um
-   * - north channel (port A registers, T_x and T_rsp, buses)
-     - 76 um
+     - 60.48 um
+   * - north channel (port A and B registers, T_x and T_rsp, buses)
+     - 77.6 um
    * - height
-     - 8 + 62 + 76 = 146 um
+     - 8 + 60.48 + 77.6 = 146.07 um, with the core margins
    * - west block (register port, TAP, top BIST, resets, wait list)
      - 50 um
    * - four partitions and three 8 um gaps
-     - 4 x 200 + 3 x 8 = 824 um
-   * - length, with 3 um at each end
-     - 50 + 824 + 6 = 880 um
+     - 4 x 186.678 + 3 x 8 = 770.7 um
+   * - length, with 1.9 um at the east end
+     - 50 + 770.7 + 1.9 = 822.6 um
    * - aspect
-     - 880 / 146 = 6.0
+     - 822.6 / 146.07 = 5.6
+
+The die is 120,158 um2, within the specification's 128,900 um2, which was set
+for the 882 um strip of the first pass. The length follows the partition's
+width in its abstract, and the height stayed at 146.07 um when the partition
+became 1.62 um lower, so the north channel grew by that much.
 
 The partitions sit in a row, all in R0, so one abstract serves all four. The
 west block holds the register port, the TAP, the top BIST, the reset
 controllers, and the wait-list macros with their walkers, next to the west
 pins. Port A's registers stand along the north edge, and the T_x and response
-select groups above each partition. Port B's registers stand in the south
-band, and its wires cross the partitions on M7 at their pin positions. North
-and south pins follow the bit order of their cluster half and spread along the
-whole edge (1,071 pins per edge, one per 0.82 um). Gaps between macros and
-between partitions are at most 10 um.
+select groups above each partition. Port B's registers were planned for the
+south band, with their wires crossing the partitions on M7 at their pin
+positions. A fence that held them there made timing worse by 1.5 ns at global
+route (top-5), so they are placed without one. In top-24 placement put 523 of
+port B's 1,072 command registers (``u_cmdb.u_head`` and ``u_cmdb.u_spare``) in
+the south band and the rest in the north channel. North and south pins follow
+the bit order of their cluster half and spread along the whole edge (1,071
+pins per edge, one per 0.77 um). Gaps between macros and between partitions
+are at most 10 um.
 
 Channel cut
 ~~~~~~~~~~~
@@ -782,31 +800,57 @@ mostly free. This cut is the first figure to read in the top's first global
 route. Had the wait-list macros stood in the channel, their 33.6 um would have
 blocked M1 to M4 and taken 700 M4 tracks, leaving 2,070 for the 2,297 wires.
 
-Port B's crossing uses 1,071 of the 824 / 0.064 = 12,875 M7 tracks over the
-partitions, 8%, less the M7 power straps.
+With the final grid, whose M3 stacks under every M8 strap take short pieces
+of M4 and M6, the first global route of the placement (top-24) reads 1,853
+nets over ``u_part1`` and 2,121 over ``u_part2`` on 4,427 tracks of M2, M4
+and M6 (42 % and 48 %), with no edge short of tracks.
+
+A crossing of port B's 1,071 wires over the partitions would use 1,071 of
+the 747 / 0.064 = 11,670 M7 tracks there, 9%. The M7 supply straps over the
+partitions take 20% of them (0.544 um of every 2.7 um).
+
+Long runs
+~~~~~~~~~
+
+The crossbar, response and event wires run up to 770 um along the strip, so
+they are repeated. On M6 a wire has r = 11.9 ohm/um and c = 0.176 fF/um. A
+``BUFx6f`` at the slow corner adds about 15 ps of its own and 0.73 ps/fF of
+load, with about 1.5 fF of input. A segment of length L then takes about
+15 + 0.73 (0.176 L + 1.5) + 11.9 x 0.176 L^2 / 2000 + 11.9 L x 1.5 / 1000 ps,
+which is 25 ps at 46 um (the spacing that minimizes the wire's own delay,
+0.54 ps/um) and 41 ps at 100 um (0.41 ps/um), since the buffer's own delay is
+the larger part. A repeated M6 run therefore costs about 0.4 ps/um with a
+repeater every 100 to 150 um. On M3 (36 ohm/um) the same buffer reaches
+0.6 ps/um at 50 um. Placement's repair prices every wire at 32 ohm/um and
+spaces repeaters for slew at about 50 um, and the routed top's long runs take
+about 0.8 ps/um, with one buffer every 40 to 60 um. Keeping the long nets on
+the upper layers from placement on lowered placement's buffers by a quarter
+but raised the total after timing repair (runs/olivine_rm_repeaters.rst).
 
 Partition
 ~~~~~~~~~
 
-A partition is 200 by 62 um. Its crossbar edge is the north edge, with 1,102
-pins on M5 and M3, which offer 200 / 0.048 + 200 / 0.036 = 9,722 tracks.
+A partition is 186.678 by 60.48 um. Its crossbar edge is the north edge, with
+1,102 pins on M5 and M3, which offer 186.7 / 0.048 + 186.7 / 0.036 = 9,074
+tracks.
 
 The eight banks (16.72 by 42.0 um each) stand in a row along the south edge in
-mirrored pairs, whose pin edges face a shared 10 um logic channel for the
-BIST multiplexers and hold buffers. The two register files (8.36 by 33.6 um)
-sit in the middle of the row, with the command pipeline and the scoreboard at
-their pin edges. The row is 8 x 16.72 + 2 x 8.36 + 4 x 10 = 190.5 um long,
-and the 20 um band above the banks (62 - 42) holds the rest of the logic.
+mirrored pairs, whose pin edges face a shared 7.02 um logic channel for the
+lane selects, the BIST multiplexers and the hold buffers. The two register
+files (8.36 by 33.6 um) sit in the middle of the row, with the command
+pipeline and the scoreboard at their pin edges. The row is
+8 x 16.72 + 2 x 8.36 + 5 x 7.02 = 185.6 um long, and the 17.4 um band above
+the banks holds the rest of the logic.
 
 The rotation is one 8:1 lane select beside each bank for put data and one 8:1
 bank select under each lane's pins for get data. Each lane and each bank
 output is then driven once along the row, so 8 x 64 + 8 x 64 = 1,024 wires
-cross the middle of the partition. They run on M4 and M6 in the 20 um band
-(417 + 312 tracks) and on M6 over the banks (42 / 0.064 = 656), since the
-macros block M1 to M4. That is 1,024 of 1,385 tracks, 74%. Every M6 power
-strap over the bank row takes tracks from this cut, so those straps are kept
-sparse. This cut is the first figure to read in the partition's first global
-route.
+cross every cut through the bank row. They run on M2, M4 and M6 in the band
+and on M6 over the banks, since the macros block M1 to M4. At global route
+the cut through bank 3 carries 1,436 nets on 1,679 tracks (86%), about 400 of
+them control, test and repair nets beside the rotation. Every M6 power strap
+over the bank row takes tracks from this cut, so those straps are kept
+sparse. This cut is the first figure to read in the partition's global route.
 
 Partition area
 ~~~~~~~~~~~~~~
@@ -821,39 +865,122 @@ buffers included, fill excluded) over the core area less the macro outlines,
 
    * - Item
      - um²
-   * - outline, 200 x 62
-     - 12,400
+   * - outline, 186.678 x 60.48
+     - 11,290
+   * - core, 185.598 x 59.4
+     - 11,024
    * - banks, 8 x 16.72 x 42.0
      - 5,618
    * - register files, 2 x 8.36 x 33.6
      - 562
    * - area for standard cells
-     - 6,220
-   * - cell area at 53%
-     - 3,297
+     - 4,845
+   * - cell area at the final layout (part-20)
+     - 2,580 (53.3%)
 
-This holds 24,000 cells if you average 0.137 um² per cell. As a check, the 512-bit
-data path is registered in five stages (P_in, P_rd, P_upd, P_adr, P_out),
-2,560 scan flops of 0.365 um² or 933 um², which leaves 0.11 um² for each of the
-other cells, between a NAND2 (0.058 um²) and an AO222 (0.175 um²). The outline
-is resized from the first synthesis to give 53%, and the strip's length
-follows from it. When you resize it, keep the 20 um band, because the
-partition's middle cut depends on it.
+The outline is sized from the RTL freeze, whose first routed layout held
+2,559 um² of standard cells. At 53% they need 2,559 / 0.53 = 4,829 um² beside
+6,180 um² of macros, a core of 11,009 um², so the die may be at most
+11,300 um² with its 0.54 um core margin. The macro row fixes the width at
+150.48 um plus five channels, and the area then trades channel width against
+height. At the planned 62.1 um the channels shrink to 6.048 um (181.818 um
+wide). That layout routes, but its crowded channels took about 1,500 more hold
+and repair cells and came out at 55.5%. The outline therefore keeps 7.02 um
+channels and gives up six rows of the band (1.6 um), which the cut through
+bank 3 can spare: it goes from 82% to 86% full at global route. If you resize
+the outline, read that cut first, since at 204 rows (56.2 um) it overflowed.
+The strip's length follows from the partition's width.
 
 Power
 -----
 
 Bumps sit on a 50 um grid over the whole strip, alternating VDD and VSS, and
-feed M9. The top's grid is M9 and M7 vertical and M8 horizontal, joined down
-to the partitions' M6 pins by a grid over each partition. A partition has M1
-and M2 rails and M5 and M6 straps, with M5 over the macros' M4 supply pins.
+feed M9. The top's grid is a mesh of 2 um straps on M9 (vertical) and M8
+(horizontal), each net taking 2 um of every 6 um on both layers, M3 straps for
+the top's own cells, M7 straps over the partitions, and M5 straps over the
+wait-list files. A partition has M1 and M2 rails, M5 straps, and M6 straps
+that are its supply pins, with M5 over the macros' M4 supply pins. Signals
+stop at M6 in a partition and at M7 at the top, so M8 and M9 carry only power.
+
+Drop limits
+~~~~~~~~~~~
 
 Static drop must stay within 3% per rail at 1.25 times the peak workload.
 Drop scales with current, so at the workload's own activity the limit is
 3% / 1.25 = 2.4%. The drops of the two levels add on the way from a bump to a
-cell, so the 2.4% is shared. The top takes 1.6% (10.1 mV at 0.63 V), because
-its grid carries the current of every partition, and a partition takes 0.8%
-(5.0 mV).
+cell, so the 2.4% is shared. The first split gave the top 1.6% and a
+partition 0.8%. The first full pass measured 0.36% in the partition, so the
+split moved 0.2% to the top, whose grid carries every partition's current:
+the top takes 1.8% and a partition 0.6%. Sign-off judges the drop at its
+power corner, the typical one (0.7 V), where 1.8% is 12.6 mV and 0.6% is
+4.2 mV.
+
+Top drop budget
+~~~~~~~~~~~~~~~
+
+The workload draws 217 mW, 310 mA a net: 65 mA in each partition
+(45.8 mW), 33.6 mW in the top's own cells and 6.3 mA in each wait-list
+file. The drop analysis feeds a net at its bumps and draws a macro's current
+at the middle of each of its supply pin shapes, which is how the items below
+are counted. Sheet resistance is 0.40 ohm a square on M7 to M9 and 0.38 on
+M6, and a cut is 8.2 ohm on V6 and V7 and 6.3 ohm on V8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Item
+     - Derivation
+     - Drop
+   * - bump to mesh
+     - 27 bumps a net, 11.5 mA each, fed along the M9 straps under a 16 um
+       pad (two to three straps of the net, five points each)
+     - under 0.5 mV
+   * - M8 and M9 mesh
+     - each net has a third of both layers, so 0.40 / 0.33 = 1.2 ohm a
+       square each way. Spreading from a pad (radius about 8 um) over the
+       4,770 um2 that a bump feeds (radius 39 um) gives
+       I x R / 2 pi x (ln(39 / 8) - 0.5) = 11.5 mA x 1.2 / 2 pi x 1.1
+     - 2.4 mV
+   * - partition current to the bump rows
+     - a partition's 65 mA enters along its width and reaches the bump rows
+       above and below it over M9, 15 to 35 um away
+     - about 3 mV
+   * - partition pins
+     - 204 pin pieces a net, 0.32 mA each, each under an M7 strap of its
+       net at its middle, through 21 cuts of V6 (0.39 ohm)
+     - 0.1 mV
+   * - wait-list files
+     - 6.3 mA over 45 M4 pins, each 0.2 or 0.4 um from an M5 strap of its
+       net, three straps a net joined to every M8 strap that crosses them
+     - about 1 mV
+   * - top's own cells
+     - M3 straps every 10.8 um a net, joined to M8 every 6 um through
+       five-row stacks (about 11 ohm each), rails at most 5.4 um long
+     - about 1 mV
+   * - total
+     - at one place the items do not all add
+     - about 8 mV (1.1%)
+
+The worst place is where a partition's current and the top's own dense cells
+share the mesh, in the south band between two partitions. The flow's own drop
+analysis, run on a placed layout with the workload's instance powers and the
+bumps as sources, reads somewhat above sign-off: on the first full pass's
+grid it gave 122 mV where sign-off read 107 mV. On the final layout (top-24)
+sign-off read 8.16 mV (1.17 %) on VDD and 6.02 mV (0.86 %) on VSS, with the
+worst cell in the south band beside ``u_part0`` (runs/olivine_rm_top_grid.rst).
+
+Why the pins are pieces
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's six M6 straps a net, declared as six pin shapes, put its whole
+current at six points, about 11 mA each, that the top's grid had to carry
+through one via array and a few microns of 0.288 um M6. That gave the first
+full pass 15% of drop. The partition's M6 straps are unchanged, and their
+pins are declared as pieces of 5.4 um, VSS's offset by half a piece, so the
+top reaches the middle of every piece with M7 straps of 0.544 um that
+alternate between the nets every 2.7 um. Pins on M7, which would have spread
+the load as well, are ruled out: partitions keep their supply at M6.
 
 In the peak workload port A issues to one ring of ``u_part0`` and port B to
 one ring of ``u_part1``, each an 8-entry command every cycle, alternating
