@@ -101,8 +101,9 @@ still failed, on the two pending rows of the first pass::
             fail pending/drop/VSS: nothing fails under the pending row olivine_rm:ir:drop/VSS: remove the row
 
 The rows were removed after the run, and a run of the ir check alone on the
-same layout (top-ir-7, sign-off's ``--only``) followed; its result stands in
-the README.
+same layout (top-ir-7, sign-off's ``--only``) passed with the same figures::
+
+    PASS  ir           2 of 2 items passed, 2321 s
 
 .. list-table:: Drop, before and after
    :header-rows: 1
