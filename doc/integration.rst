@@ -84,9 +84,9 @@ The kit's extraction rules hold a single model, so the routing is extracted
 once and the same SPEF serves the slow, typical and fast corners.
 
 The mode constraints place each port budget at the mean clock arrival of the
-port registers (``-reference_pin``) through a helper of the sign-off
+port registers (``-reference_pin``) through procedures of the sign-off
 command, which they source from ``/opt/signoff/sdc.tcl``. Your timer can read
-them only with that helper, so time the block in the chip from its Liberty
+them only with that file, so time the block in the chip from its Liberty
 models, and take the constraints as the record of the budgets. Writing them
 out resolved was tried, and the written file dropped the reference pins.
 
