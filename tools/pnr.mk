@@ -2,7 +2,7 @@
 
 PNR_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PNR_EXE     := /usr/local/bin/laypnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 
 # Synthesis outputs; a trial netlist can be given on the command line. The
