@@ -72,8 +72,11 @@ ci:
 
 # Sign-off of both levels, the partition first since the top's check of
 # levels reads its run, then the own checks of the final layouts. Every
-# step runs; the target fails if any did.
+# step runs; the target fails if any did. SIGNOFF_FLAGS=--release applies
+# the release bars; each level's output is kept in build/signoff-runs.
 SIGNOFF_OWN_CHECKS ?= own-checks scan-shift-rm_part scan-shift-olivine_rm reset-x figures
+SIGNOFF_JOBS ?= 14
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 # Bump feed points of the top's grid, written into its sign-off
@@ -85,8 +88,12 @@ bumps:
 
 signoff: views
 	@status=0; \
-	signoff run signoff/rm_part.toml || status=1; \
-	signoff run signoff/olivine_rm.toml || status=1; \
+	mkdir -p build/signoff-runs; \
+	for level in rm_part olivine_rm; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-runs/$$level.log 2>&1 \
+	    || status=1; \
+	  tail -3 build/signoff-runs/$$level.log; \
+	done; \
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
