@@ -548,11 +548,11 @@ corners, with these worst slacks.
    * - ``rm_part`` alone
      - +32.9 ps
      - +8.6 ps
-     - part-full-6
+     - part-rel-1
    * - ``olivine_rm`` with the partitions' timing models
      - +64.9 ps
      - +11.4 ps
-     - top-full-6
+     - top-rel-1
    * - flat across both levels
      - +67.3 ps
      - +8.6 ps
@@ -712,13 +712,13 @@ alternating ``PUT`` and ``GET``. The measured drops are under Known limits.
      - Run
    * - whole block
      - 215.6 mW
-     - top-full-6
+     - top-rel-1
    * - one partition (``u_part0``, at full rate)
      - 45.8 mW
-     - part-full-6
+     - part-rel-1
    * - the top's own cells and wait-list macros
      - 32.5 mW
-     - top-full-6, less four partitions
+     - top-rel-1, less four partitions
 
 The top's run counts every partition at the power of ``u_part0``, although
 the workload keeps only ``u_part0`` and ``u_part1`` busy, so 215.6 mW is an
@@ -899,13 +899,12 @@ the RTL testbench (``test=mbist_abort``), and a TAP reset during a run in
 Known limits
 ------------
 
-The partition ``rm_part`` is signed off (SIGNOFF PASS in part-full-6). The top
-``olivine_rm`` passed 28 checks of its last whole run, top-full-6, and its
-static drop meets the limit (1.17 % on ``VDD`` and 0.86 % on ``VSS`` against
-1.8 %). Its ir check failed on two items of the open list that no longer
-failed, which are now removed, so the top is not signed off until a whole run
-reads SIGNOFF PASS. The table gives the figures that differ from the plan,
-with the run that measured them.
+Release 1.0 (commit c1914a0, tag ``v1.0``) is signed off at both levels:
+from a clean checkout, sign-off under the release bars read SIGNOFF PASS on
+``rm_part`` (part-rel-1) and on ``olivine_rm`` (top-rel-1), with a static drop
+of 1.17 % on ``VDD`` and 0.86 % on ``VSS`` at the top against 1.8 %
+(``runs/release_1.0.rst``). The table gives the figures that differ from the
+plan, with the run that measured them.
 
 .. list-table::
    :header-rows: 1
@@ -919,11 +918,11 @@ with the run that measured them.
      - 16,000 first, 25,264 synthesized in the corrected plan
      - 25,269 synthesized, 83,225 placed and routed (45,933 of them
        buffers)
-     - top-full-6, top-24
+     - top-rel-1, top-24
    * - partition cells
      - 24,000 first, 19,436 placed in the corrected plan
      - 11,984 synthesized, 19,712 placed and routed
-     - part-full-6, part-20
+     - part-rel-1, part-20
    * - partition utilization at placement
      - 53 %
      - 47.6 % at placement, 53.3 % at the final layout
@@ -935,8 +934,9 @@ with the run that measured them.
    * - DRC
      - the whole layout
      - the deck ran on 249 of the top's 1,245 windows and 36 of the
-       partition's 133
-     - top-full-6, part-full-6
+       partition's 133; eight more draws on the partition were clean,
+       about 82 distinct windows in all
+     - top-rel-1, part-rel-1, part-drc-s2 to s9
 
 The top's extra cells are mostly repeaters on the runs of up to 770 um along
 the strip, and hold buffers. Fencing port B's registers into the south band
