@@ -934,9 +934,9 @@ plan, with the run that measured them.
    * - DRC
      - the whole layout
      - the deck ran on 249 of the top's 1,245 windows and 36 of the
-       partition's 133; eight more draws on the partition were clean,
-       about 82 distinct windows in all
-     - top-rel-1, part-rel-1, part-drc-s2 to s9
+       partition's 133; more draws were clean, about 357 distinct
+       windows at the top and 82 in the partition in all
+     - top-rel-1, part-rel-1, top-drc-s2, part-drc-s2 to s9
 
 The top's extra cells are mostly repeaters on the runs of up to 770 um along
 the strip, and hold buffers. Fencing port B's registers into the south band

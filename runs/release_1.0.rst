@@ -108,8 +108,8 @@ What the release does not cover
 -------------------------------
 
 * Sign-off's DRC runs the deck on a sample of windows. Eight more draws
-  on the partition (``runs/rm_part_drc_draws.rst``) were clean; the top was
-  checked on its default draw only.
+  on the partition and one more at the top, on the layouts that the release
+  rebuilt, were clean (``runs/drc_draws.rst``).
 * The memory macros' views have a typical corner only, so their timing,
   power and drop figures are estimates.
 * One SPEF serves every corner, because the kit has one set of RC rules.

@@ -1,5 +1,5 @@
-Partition DRC on more windows (part-drc-s2 to part-drc-s9)
-==========================================================
+DRC on more windows (part-drc-s2 to part-drc-s9, top-drc-s2)
+============================================================
 
 Sign-off runs the kit's deck on 36 of the partition's 133 layout windows,
 drawn at random, and ``--seed`` draws another sample. The whole run
@@ -44,7 +44,31 @@ draws added one to four windows each, so the sampler seems to draw only
 from the windows that hold cells; the windows that lie wholly over the
 black-box macros may never be drawn. That was not confirmed, since the run
 folders do not list the windows. The deck has still not run on the whole
-layout at once, and the top's DRC stays on its default draw only.
+layout at once.
 
 The script was seen to fail on a folder without windows and on a window
 file that is not a GDS.
+
+The top
+-------
+
+The top's drc check takes about an hour a draw at 10 cores, so one more
+draw was run on the same layout (top-24 with part-20), against the default
+draw of the release run top-rel-1::
+
+    signoff run signoff/olivine_rm.toml --only drc --seed 2 -j 10 --out build/so-top-drc-s2
+
+It passed: 0 violations of the judged rules, nothing of the database
+missing from the GDS, and 93,557 markers in the 14 rules that sign-off does
+not judge. Counted in the same way:
+
+.. code-block:: text
+
+    run                                      windows no fin   new  union
+    (release run top-rel-1)                      249      0   249    249
+    build/so-top-drc-s2                          249      0   108    357
+    distinct windows with cells: 357
+
+So two draws ran the deck on about 357 of the top's 1,245 windows, all
+clean. The release run's folder lay outside this build folder, so its path
+is shortened in the table. A third draw was not run, for lack of time.
