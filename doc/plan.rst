@@ -878,6 +878,15 @@ buffers included, fill excluded) over the core area less the macro outlines,
    * - cell area at the final layout (part-20)
      - 2,580 (53.3%)
 
+The clock tree, the hold buffers and the repair after global route add cells
+after placement. In part-20 the standard cells grew from 2,306 um² placed
+(47.6%) to 2,580 um² at the final layout (53.3%), a factor of 1.12. The
+placed partition must therefore read 53% / 1.12 = 47.3%, and the final
+check's range of 51 to 55% maps to 45.5 to 49.1% at placement, which is the
+range that CI holds the placed partition to. The growth was measured on one
+layout, so if a change of the flow moves it, measure it again and move the
+range with it.
+
 The outline is sized from the RTL freeze, whose first routed layout held
 2,559 um² of standard cells. At 53% they need 2,559 / 0.53 = 4,829 um² beside
 6,180 um² of macros, a core of 11,009 um², so the die may be at most

@@ -1,7 +1,7 @@
 Release 1.0 (runs part-rel-1 and top-rel-1)
 ==========================================
 
-Release 1.0 is commit c1914a0, tagged ``v1.0``. Both levels read SIGNOFF
+Release 1.0 is commit c1914a0. Both levels read SIGNOFF
 PASS under the release bars, and every own check passed, in one run of
 ``make signoff`` from a clean checkout of that commit.
 

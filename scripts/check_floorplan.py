@@ -12,7 +12,9 @@ import sys
 # Targets of the architecture plan, sections "Floorplan" and "Test"
 TARGETS = {
     "rm_part": {
-        "utilization_pct": (50.0, 56.0),
+        # The final 51 to 55 % over the growth of 1.12 from placement to the
+        # final layout, measured on part-20
+        "utilization_pct": (45.5, 49.1),
         "max_routing_layer": "M6",
         "supply_pin_layer": "M6",
         "macros": {"fakeram_256x64": 8, "fakeregfile_128x64": 2},
@@ -339,7 +341,7 @@ def main():
     if "utilization_pct" in target:
         utilization = 100.0 * cell_area / (core_area - macro_area)
         low, high = target["utilization_pct"]
-        check(low <= utilization <= high, f"utilization {utilization:.1f} %, target {low:.0f} to {high:.0f} %", "utilization")
+        check(low <= utilization <= high, f"utilization {utilization:.1f} %, target {low:.1f} to {high:.1f} %", "utilization")
     if "aspect" in target:
         aspect = (die[2] - die[0]) / (die[3] - die[1])
         low, high = target["aspect"]
