@@ -30,6 +30,7 @@ include tools/unit.mk
 -include tools/ci.mk
 -include tools/checks.mk
 -include tools/views.mk
+-include tools/account.mk
 
 # CI steps
 CI_OUT ?= build/ci
