@@ -3,6 +3,9 @@
 VIEWS_DIR ?= build/views
 VIEWS_LEVELS = rm_part olivine_rm
 VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift bist
+VIEWS_JOBS ?= 8
+VIEWS_TIMEOUT ?= 1800
 VIEWS_TOP = $(call pnr_work,olivine_rm)/views
 VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -29,7 +32,8 @@ views_files_olivine_rm = \
   $(foreach type,json def rst,olivine_rm_scan_chains.$(type)=$(SCAN_DIR)/views/olivine_rm_scan_chains.$(type))
 
 .PHONY: views views-olivine_rm-models views-gds-check views-scan-page scan-chains-doc \
-  views-reload views-reload-selftest views-gds-check-selftest
+  views-handoff-sdc views-collect views-reload views-reload-selftest views-gds-check-selftest \
+  views-handoff-sdc-selftest
 
 # Write the top's abstract and one timing model a corner, each in a
 # session of its own. The chip reads this model, so it is written against
@@ -68,16 +72,90 @@ views-scan-page: scan-chains-rm_part scan-chains-olivine_rm
 scan-chains-doc: views-scan-page
 	cp $(VIEWS_SCAN_PAGE) doc/scan_chains.rst
 
-# Collect every level's views with the constraints of each mode and a list
-# of checksums. The chains are traced in a make of its own, once the
+# Hand-off SDC of each mode. The mode SDCs take their port budgets from
+# sign-off's procedures, which the chip's timer does not have, so each call
+# is resolved on the routed level at every corner, one session a corner,
+# and written into the text. The same session writes the level's own slack
+# at every port, which the reload holds the hand-off SDC to.
+VIEWS_HANDOFF = $(VIEWS_DIR)/handoff
+VIEWS_RESOLVED = $(VIEWS_HANDOFF)/$(VIEWS_SDC_TIMER)
+views_library_files_slow = SLOW_LIB_FILES
+views_library_files_typical = TYPICAL_LIB_FILES
+views_library_files_fast = FAST_LIB_FILES
+
+# The timer: OpenROAD on the DEF, as sign-off times the level, or laypnr on
+# the database. The procedures file picks the reference pins in another way
+# in laypnr, which counts the SRAMs among the registers, and laypnr's pins
+# moved port slack by up to 49 ps against OpenROAD's. With eight sessions
+# side by side OpenROAD takes about 17 minutes for the hand-off SDCs and
+# their reload, laypnr about two.
+VIEWS_SDC_TIMER ?= openroad
+views_timer_laypnr = $(PNR_EXE)
+views_timer_openroad = openroad
+views_layout_laypnr = $(call pnr_results,$(1))/6_final.odb
+views_layout_openroad = $(call pnr_results,$(1))/6_final.def
+
+# A setting of the flow for a level, as its scripts read it
+views_flow_value = $$(FLOW_HOME=$(FLOW_HOME) bash -c '. $(call pnr_objects,$(1))/vars.sh && echo $(2)')
+
+# One session of scripts/handoff_sdc.tcl on a level's routed layout.
+# Arguments: level, corner, SDC, SPEF, log, then settings.
+views_sdc_session = env HANDOFF_LIBERTY="$(call views_flow_value,$(1),$$$(views_library_files_$(2)))" \
+  HANDOFF_LAYOUT=$(call views_layout_$(VIEWS_SDC_TIMER),$(1)) \
+  $(if $(filter openroad,$(VIEWS_SDC_TIMER)),\
+    HANDOFF_LEF="$(call views_flow_value,$(1),$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS)") \
+  HANDOFF_SPEF=$(4) HANDOFF_SDC=$(3) HANDOFF_CORNER=$(2) $(6) \
+  timeout $(VIEWS_TIMEOUT) $(views_timer_$(VIEWS_SDC_TIMER)) -exit -no_init -threads 1 \
+  $(PNR_ROOT)/scripts/handoff_sdc.tcl > $(5) 2>&1
+
+define views_resolve_rule
+$(VIEWS_RESOLVED)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(call views_layout_$(VIEWS_SDC_TIMER),$(1)) \
+  $(call pnr_results,$(1))/6_final.spef $(PNR_ROOT)/scripts/handoff_sdc.tcl \
+  $(if $(filter olivine_rm,$(1)),$(PNR_PART_VIEWS)/rm_part_$(3).lib)
+	@mkdir -p $$(@D)
+	@echo "resolving $(1)_$(2).sdc at the $(3) corner in $(VIEWS_SDC_TIMER)"
+	@rm -f $$@ $$(@:.sdc=_ports.txt)
+	@$$(call views_sdc_session,$(1),$(3),$$<,$(call pnr_results,$(1))/6_final.spef,$$(@:.sdc=.log),\
+	  HANDOFF_RESOLVED=$$@.part HANDOFF_PORTS=$$(@:.sdc=_ports.txt)) \
+	  || { grep -E '^(FAIL|session)' $$(@:.sdc=.log) || tail -5 $$(@:.sdc=.log); rm -f $$@.part; exit 1; }
+	@grep -E '^(at_mean_arrival|session)' $$(@:.sdc=.log) | sed 's/^/  /'
+	@mv $$@.part $$@
+endef
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call views_resolve_rule,$(level),$(mode),$(corner))))))
+
+views_resolved = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(VIEWS_RESOLVED)/$(level)_$(mode)_$(corner).sdc)))
+
+# Write one SDC a mode where every corner resolved the same pins, else one
+# a mode and corner
+views-handoff-sdc:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) -O -f $(firstword $(MAKEFILE_LIST)) $(views_resolved) || exit 1; \
+	echo "resolved $(words $(views_resolved)) SDCs in $$(( $$(date +%s) - start )) s"
+	@for level in $(VIEWS_LEVELS); do for mode in $(VIEWS_MODES); do \
+	  python3 scripts/handoff_sdc_collect.py constraints/$${level}_$${mode}.sdc $(VIEWS_HANDOFF)/$$level \
+	    $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_RESOLVED)/$${level}_$${mode}_$(corner).sdc) || exit 1; \
+	done; done
+
+# Collect every level's views with the hand-off SDC of each mode and a
+# list of checksums. The chains are traced in a make of its own, once the
 # final netlists are written.
 views: pnr-rm_part-views views-olivine_rm-models views-gds-check
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-scan-page
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-handoff-sdc
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-collect
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-reload
+
+views-collect:
+	@for level in $(VIEWS_LEVELS); do for mode in $(VIEWS_MODES); do \
+	  ls $(VIEWS_HANDOFF)/$$level/$${level}_$$mode*.sdc > /dev/null 2>&1 \
+	    || { echo "missing hand-off SDC of $$level $$mode: run make views-handoff-sdc"; exit 1; }; \
+	done; done
 	@for level in $(VIEWS_LEVELS); do \
 	  mkdir -p $(VIEWS_DIR)/$$level/constraints; \
 	  rm -f $(VIEWS_DIR)/$$level/*.* $(VIEWS_DIR)/$$level/constraints/*; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_bist.sdc \
-	    $(VIEWS_DIR)/$$level/constraints/; \
+	  cp $(VIEWS_HANDOFF)/$$level/*.sdc $(VIEWS_DIR)/$$level/constraints/; \
 	done
 	@for pair in $(views_files_rm_part); do \
 	  test -s $${pair#*=} || { echo "missing view source $${pair#*=}"; exit 1; }; \
@@ -91,7 +169,6 @@ views: pnr-rm_part-views views-olivine_rm-models views-gds-check
 	  (cd $(VIEWS_DIR)/$$level && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS); \
 	  echo "views of $$level in $(VIEWS_DIR)/$$level:"; sed 's/^/  /' $(VIEWS_DIR)/$$level/SHA256SUMS; \
 	done
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-reload
 
 # Reload of the collected abstracts and timing views, one fresh laypnr
 # session a Liberty file, with the arcs of a few pins. Arguments: level,
@@ -109,6 +186,34 @@ views_reload = mkdir -p $(4); \
   grep -v -E '^(read |generated-by|\[INFO|\[WARNING STA-9701)' $(4)/$(notdir $(basename $(2))).log; \
   grep -q '^reload of .*: pass$$' $(4)/$(notdir $(basename $(2))).log || status=1
 
+# Slack of a hand-off SDC at every port in a fresh session without
+# sign-off's procedures, against the level's own from the session that
+# resolved it. Arguments: level, mode, corner, output stem, and the
+# hand-off SDC where it is not the collected one.
+views_reload_sdc = \
+  $(if $(5),handoff=$(5);,handoff=$(VIEWS_DIR)/$(1)/constraints/$(1)_$(2)_$(3).sdc; \
+  test -f $$handoff || handoff=$(VIEWS_DIR)/$(1)/constraints/$(1)_$(2).sdc;) \
+  status=0; rm -f $(4)_ports.txt; \
+  $(call views_sdc_session,$(1),$(3),$$handoff,$(VIEWS_DIR)/$(1)/$(1).spef,$(4).log,\
+    HANDOFF_PORTS=$(4)_ports.txt HANDOFF_PLAIN=1) || status=1; \
+  grep -h -E '^(FAIL|session|.* read without)' $(4).log; \
+  python3 scripts/port_slack_compare.py $(VIEWS_RESOLVED)/$(1)_$(2)_$(3)_ports.txt $(4)_ports.txt \
+    --label "$(1) $(2) $(3)" || status=1
+
+define views_reload_sdc_rule
+.PHONY: views-reload-sdc-$(1)_$(2)_$(3)
+views-reload-sdc-$(1)_$(2)_$(3):
+	@mkdir -p $(VIEWS_RELOAD_OUT)/sdc
+	@{ $$(call views_reload_sdc,$(1),$(2),$(3),$(VIEWS_RELOAD_OUT)/sdc/$(1)_$(2)_$(3)); } \
+	  > $(VIEWS_RELOAD_OUT)/sdc/$(1)_$(2)_$(3).txt; \
+	cat $(VIEWS_RELOAD_OUT)/sdc/$(1)_$(2)_$(3).txt; exit $$$$status
+endef
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call views_reload_sdc_rule,$(level),$(mode),$(corner))))))
+
+views_reload_sdc_checks = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),\
+  $(foreach corner,$(VIEWS_CORNERS),$(level)_$(mode)_$(corner))))
+
 views-reload:
 	@mkdir -p $(VIEWS_RELOAD_OUT)
 	@status=0; \
@@ -117,6 +222,19 @@ views-reload:
 	    $(call views_reload,$(level),$(VIEWS_DIR)/$(level)/$(level)_$(corner).lib,$(VIEWS_DIR)/$(level)/$(level).lef,$(VIEWS_RELOAD_OUT));)) \
 	  echo; } > $(VIEWS_RELOAD_OUT)/summary.txt; \
 	cat $(VIEWS_RELOAD_OUT)/summary.txt; \
+	echo "timing the hand-off SDCs against each level's own, $(VIEWS_JOBS) sessions side by side"; \
+	rm -f $(VIEWS_RELOAD_OUT)/sdc/*.txt; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) -O -k -f $(firstword $(MAKEFILE_LIST)) \
+	  $(addprefix views-reload-sdc-,$(views_reload_sdc_checks)) || status=1; \
+	{ echo "Hand-off SDC against the level's own timing at every port, within 1 ps:"; \
+	  for check in $(views_reload_sdc_checks); do \
+	    grep -h -E '^(FAIL|[a-z_]+ [a-z]+ [a-z]+: [0-9]+ ports)' $(VIEWS_RELOAD_OUT)/sdc/$$check.txt 2>/dev/null \
+	      || echo "FAIL no result for $$check"; \
+	  done; \
+	  echo "$(words $(views_reload_sdc_checks)) comparisons in $$(( $$(date +%s) - start )) s"; } \
+	  | tee -a $(VIEWS_RELOAD_OUT)/summary.txt; \
+	grep -q '^FAIL' $(VIEWS_RELOAD_OUT)/summary.txt && status=1; \
 	exit $$status
 
 # The reload must fail on an empty abstract, a truncated timing view and
@@ -139,6 +257,36 @@ views-reload-selftest:
 	@$(call views_reload_bad,empty_abstract,$(VIEWS_DIR)/olivine_rm/olivine_rm_slow.lib,$(VIEWS_SELFTEST)/empty.lef,holds no macro)
 	@$(call views_reload_bad,truncated_view,$(VIEWS_SELFTEST)/truncated.lib,$(VIEWS_DIR)/olivine_rm/olivine_rm.lef,not read)
 	@$(call views_reload_bad,view_without_arcs,$(VIEWS_SELFTEST)/no_arcs.lib,$(VIEWS_DIR)/olivine_rm/olivine_rm.lef,has no arcs)
+
+# The hand-off SDC checks must fail on the partition's functional SDC with
+# one budget counted from the clock source, and on the mode SDC itself,
+# which needs sign-off's procedures. The generator must fail on a clock
+# named through a variable and on a clock that reaches no register.
+VIEWS_SDC_SELFTEST = $(VIEWS_SELFTEST)/sdc
+VIEWS_SDC_SELFTEST_SPEF = $(call pnr_results,rm_part)/6_final.spef
+views_sdc_bad = status=0; \
+  { $(2); } > $(VIEWS_SDC_SELFTEST)/$(1).txt 2>&1; \
+  cat $(VIEWS_SDC_SELFTEST)/$(1).txt; \
+  if [ $$status -eq 0 ]; then echo "FAIL the check passed $(1)"; exit 1; fi; \
+  grep -q '$(3)' $(VIEWS_SDC_SELFTEST)/$(1).txt || { echo "FAIL no fault '$(3)' reported for $(1)"; exit 1; }; \
+  echo "PASS the check fails on $(1)"
+views_sdc_bad_reload = $(call views_reload_sdc,rm_part,func,slow,$(VIEWS_SDC_SELFTEST)/$(1),$(2))
+views_sdc_bad_resolve = $(call views_sdc_session,rm_part,slow,$(VIEWS_SDC_SELFTEST)/$(1).sdc,$(VIEWS_SDC_SELFTEST_SPEF),\
+  $(VIEWS_SDC_SELFTEST)/$(1).log,HANDOFF_RESOLVED=$(VIEWS_SDC_SELFTEST)/$(1)_resolved.sdc) || status=1; \
+  grep -E '^(FAIL|session)' $(VIEWS_SDC_SELFTEST)/$(1).log
+
+views-handoff-sdc-selftest:
+	@mkdir -p $(VIEWS_SDC_SELFTEST)
+	@handoff=$(VIEWS_DIR)/rm_part/constraints/rm_part_func_slow.sdc; \
+	test -f $$handoff || handoff=$(VIEWS_DIR)/rm_part/constraints/rm_part_func.sdc; \
+	test -f $$handoff || { echo "FAIL no hand-off SDC of rm_part: run make views"; exit 1; }; \
+	python3 tests/cases/handoff_bad_sdc.py no_reference $$handoff $(VIEWS_SDC_SELFTEST)/no_reference.sdc
+	@python3 tests/cases/handoff_bad_sdc.py variable_clock constraints/rm_part_func.sdc $(VIEWS_SDC_SELFTEST)/variable_clock.sdc
+	@python3 tests/cases/handoff_bad_sdc.py virtual_clock constraints/rm_part_func.sdc $(VIEWS_SDC_SELFTEST)/virtual_clock.sdc
+	@$(call views_sdc_bad,no_reference,$(call views_sdc_bad_reload,no_reference,$(VIEWS_SDC_SELFTEST)/no_reference.sdc),ports differ by more than 1 ps)
+	@$(call views_sdc_bad,procedures_needed,$(call views_sdc_bad_reload,procedures_needed,constraints/rm_part_func.sdc),at_mean_arrival is defined after)
+	@$(call views_sdc_bad,variable_clock,$(call views_sdc_bad_resolve,variable_clock),is not understood)
+	@$(call views_sdc_bad,virtual_clock,$(call views_sdc_bad_resolve,virtual_clock),gave no reference pin)
 
 # The GDS check must fail on a top whose partition cell is empty
 views-gds-check-selftest:
