@@ -76,7 +76,7 @@ pnr-olivine_rm-synth: pnr-rm_part-views
 
 define pnr_level
 .PHONY: pnr-$(1)-netlist pnr-$(1)-restart pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-placed-route \
-  pnr-$(1)-cts pnr-$(1)-grt pnr-$(1)-route pnr-$(1)-final pnr-$(1)-gds pnr-$(1)-image pnr-$(1)-clean
+  pnr-$(1)-cts pnr-$(1)-grt pnr-$(1)-route pnr-$(1)-final pnr-$(1)-gds pnr-$(1)-image pnr-$(1)-power pnr-$(1)-clean
 
 pnr-$(1)-netlist: $(call pnr_results,$(1))/1_2_yosys.v
 
@@ -142,6 +142,14 @@ pnr-$(1)-image:
 	  openroad -exit -no_init $(PNR_ROOT)/scripts/layout_image.tcl
 	$(or $(PYTHON_EXE),python3) $(PNR_ROOT)/scripts/shrink_png.py $(call pnr_work,$(1))/$(1)_$$(PNR_IMAGE_NAME).png \
 	  $(PNR_ROOT)/runs/$(1)_$$(PNR_IMAGE_NAME).png 1000
+
+# Power of a saved stage (default global route) at the same activity for
+# every layout, to compare trials; not the workload power of sign-off
+PNR_POWER_STAGE ?= 5_1_grt
+pnr-$(1)-power:
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(PNR_ROOT)/scripts/stage_power.tcl \
+	  RUN_LOG_NAME_STEM=power_$$(PNR_POWER_STAGE) POWER_STAGE=$$(PNR_POWER_STAGE)
+	grep -A8 '^power of' $(call pnr_logs,$(1))/power_$$(PNR_POWER_STAGE).log
 
 pnr-$(1)-clean:
 	rm -rf $(call pnr_work,$(1))
