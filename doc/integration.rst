@@ -52,10 +52,11 @@ its own vias carry the prefix ``rm_part_`` in every GDS.
    * - SPEF of the level's own routing, for every corner
      - ``olivine_rm.spef``
      - ``.../base/6_final.spef``
-   * - SDC of each mode, and the layout's own
-     - ``constraints/olivine_rm_func.sdc``, ``_shift.sdc``, ``_bist.sdc``,
-       and ``olivine_rm.sdc``
-     - ``constraints/``, and ``.../base/6_final.sdc``
+   * - SDC of each mode and corner, and the layout's own
+     - ``constraints/olivine_rm_func_slow.sdc`` and so on for the modes
+       ``func``, ``shift`` and ``bist``, and ``olivine_rm.sdc``
+     - written by ``make views`` from ``constraints/``, and
+       ``.../base/6_final.sdc``
    * - scan chain definitions: JSON, DEF ``SCANCHAINS`` and a table
      - ``olivine_rm_scan_chains.json``, ``.def``, ``.rst``
      - ``build/scan/views/``
@@ -83,19 +84,43 @@ constant.
 The kit's extraction rules hold a single model, so the routing is extracted
 once and the same SPEF serves the slow, typical and fast corners.
 
-The mode constraints place each port budget at the mean clock arrival of the
-port registers (``-reference_pin``) through procedures of the sign-off
-command, which they source from ``/opt/signoff/sdc.tcl``. Your timer can read
-them only with that file, so time the block in the chip from its Liberty
-models, and take the constraints as the record of the budgets. Writing them
-out resolved was tried, and the written file dropped the reference pins.
+The mode constraints in ``constraints/`` place each port budget at the mean
+clock arrival of the port registers through a procedure of the sign-off
+command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which your timer
+does not have. The SDC files among the views are therefore written from them
+with every budget resolved, so that you can read them alone. ``make views``
+loads the routed level at one corner a session, with the clocks propagated,
+reads the mode SDC as sign-off does and records the pin that each call
+returns. It then writes the mode SDC again as text, without the ``source``
+line and with each call replaced by its result, for example:
+
+.. code-block:: tcl
+
+   set core {-clock clk -reference_pin {u_rspa.g_direct.u_out.q[516]$_DFF_P_/CLK}}
+
+The chosen pin is a different one at each corner, in every mode of both
+levels, so there is one file a mode and corner, and each names its corner in
+its header. Read the file of the corner that you time.
+
+The pins are resolved in OpenROAD, the timer that sign-off runs, on each
+level's own routed layout with the partitions as their Liberty models. The
+layout's timer runs the procedure in a way of its own, which counts the
+SRAMs' clock pins among the registers, and its pins moved the port slacks by
+up to 25 ps in the partition and 49 ps at the top. Sign-off times the top
+flat, with the partitions' registers among the top's, so its pins at the top
+can differ from these too.
 
 ``make views`` checks what it collects. The top's GDS must hold the
 partition's layout four times, drawn as in the partition's own GDS, and
 ``make views-reload`` reads each abstract and Liberty model into a fresh
 timer session and fails if a file cannot be read, if the abstract and the
-model disagree on the pins, or if the model has no arcs. The chains are listed
-in the Scan chains page.
+model disagree on the pins, or if the model has no arcs. It also reads each
+written SDC into a fresh session in which the sign-off procedures are not
+defined, with the level's database, its SPEF and the corner's libraries, and
+holds the worst setup and hold slack at every port to those of the mode SDC
+read with the procedures. They must agree within 1 ps. On the layouts of
+``make views`` all 18 files agreed exactly, at 1,123 ports of ``rm_part`` and
+2,263 of ``olivine_rm``. The chains are listed in the Scan chains page.
 
 The SRAM macros have typical timing views only (0.7 V, 25 C). Every timing
 figure through a macro, in the block's own sign-off and in the Liberty models
@@ -899,7 +924,7 @@ the RTL testbench (``test=mbist_abort``), and a TAP reset during a run in
 Known limits
 ------------
 
-Release 1.0 (commit c1914a0, tag ``v1.0``) is signed off at both levels:
+Release 1.0 (commit c1914a0) is signed off at both levels:
 from a clean checkout, sign-off under the release bars read SIGNOFF PASS on
 ``rm_part`` (part-rel-1) and on ``olivine_rm`` (top-rel-1), with a static drop
 of 1.17 % on ``VDD`` and 0.86 % on ``VSS`` at the top against 1.8 %
@@ -923,10 +948,6 @@ plan, with the run that measured them.
      - 24,000 first, 19,436 placed in the corrected plan
      - 11,984 synthesized, 19,712 placed and routed
      - part-rel-1, part-20
-   * - partition utilization at placement
-     - 53 %
-     - 47.6 % at placement, 53.3 % at the final layout
-     - part-20
    * - port B's command registers
      - in the south band
      - about half in the south band, the rest in the north channel
