@@ -756,12 +756,18 @@ The partitions sit in a row, all in R0, so one abstract serves all four. The
 west block holds the register port, the TAP, the top BIST, the reset
 controllers, and the wait-list macros with their walkers, next to the west
 pins. Port A's registers stand along the north edge, and the T_x and response
-select groups above each partition. Port B's registers were planned for the
-south band, with their wires crossing the partitions on M7 at their pin
-positions. A fence that held them there made timing worse by 1.5 ns at global
-route (top-5), so they are placed without one. In top-24 placement put 523 of
-port B's 1,072 command registers (``u_cmdb.u_head`` and ``u_cmdb.u_spare``) in
-the south band and the rest in the north channel. North and south pins follow
+select groups above each partition. Port B's registers were first planned
+for the south band, with their wires crossing the partitions on M7 at their
+pin positions. They are placed without a fence instead, where their loads
+pull them. Every command bit feeds all four T_x groups, so the registers of
+both ports settle in the middle of the strip whatever band they start in,
+and a fence only moves the long run to the other side of the register. A
+fence made setup worse by 1.5 ns at global route (top-5), and a region for
+the registers in the south band with regions for the T_x groups above their
+partitions by 0.5 ns, with a third more buffers (top-27,
+``runs/olivine_rm_buffer_attempts.rst``). Placement puts about half of port
+B's 1,072 command registers (``u_cmdb.u_head`` and ``u_cmdb.u_spare``) in the
+south band and the rest in the north channel. North and south pins follow
 the bit order of their cluster half and spread along the whole edge (1,071
 pins per edge, one per 0.77 um). Gaps between macros and between partitions
 are at most 10 um.
@@ -813,19 +819,152 @@ Long runs
 ~~~~~~~~~
 
 The crossbar, response and event wires run up to 770 um along the strip, so
-they are repeated. On M6 a wire has r = 11.9 ohm/um and c = 0.176 fF/um. A
-``BUFx6f`` at the slow corner adds about 15 ps of its own and 0.73 ps/fF of
-load, with about 1.5 fF of input. A segment of length L then takes about
-15 + 0.73 (0.176 L + 1.5) + 11.9 x 0.176 L^2 / 2000 + 11.9 L x 1.5 / 1000 ps,
-which is 25 ps at 46 um (the spacing that minimizes the wire's own delay,
-0.54 ps/um) and 41 ps at 100 um (0.41 ps/um), since the buffer's own delay is
-the larger part. A repeated M6 run therefore costs about 0.4 ps/um with a
-repeater every 100 to 150 um. On M3 (36 ohm/um) the same buffer reaches
-0.6 ps/um at 50 um. Placement's repair prices every wire at 32 ohm/um and
-spaces repeaters for slew at about 50 um, and the routed top's long runs take
-about 0.8 ps/um, with one buffer every 40 to 60 um. Keeping the long nets on
-the upper layers from placement on lowered placement's buffers by a quarter
-but raised the total after timing repair (runs/olivine_rm_repeaters.rst).
+they are repeated. ``scripts/repeater_spacing.py`` finds the spacing of a
+repeated run at the slow corner from the platform's resistance and
+capacitance of each layer and the buffers' own tables. It chains one buffer
+type along a wire, takes each stage's input slew from the one before, adds
+the wire's Elmore delay, and keeps every stage within the library's slew
+limit of 320 ps and the buffer's load limit. The figures below are for LVT
+buffers, which the repairs use on long runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 22 20 22
+
+   * - Layer
+     - r (ohm/um)
+     - c (fF/um)
+     - Fastest, ``BUFx6f``
+     - Fastest, ``BUFx12f``
+     - Widest within the slew limit
+   * - M2
+     - 46.2
+     - 0.185
+     - 60 um, 0.91 ps/um
+     - 58 um, 0.89 ps/um
+     - 160 um
+   * - M3
+     - 36.3
+     - 0.154
+     - 74 um, 0.74 ps/um
+     - 72 um, 0.72 ps/um
+     - 215 um
+   * - M4
+     - 20.3
+     - 0.189
+     - 92 um, 0.66 ps/um
+     - 88 um, 0.60 ps/um
+     - 260 um
+   * - M5
+     - 19.3
+     - 0.172
+     - 98 um, 0.61 ps/um
+     - 96 um, 0.56 ps/um
+     - 280 um
+   * - M6
+     - 11.9
+     - 0.176
+     - 128 um, 0.52 ps/um
+     - 124 um, 0.46 ps/um
+     - 350 um
+   * - M7
+     - 12.5
+     - 0.147
+     - 132 um, 0.47 ps/um
+     - 128 um, 0.42 ps/um
+     - 375 um
+
+At the slow corner a buffer's own delay with realistic input slews is 50 to
+80 ps, so the fastest spacing lies near 100 um and a repeated run costs 0.45
+to 0.9 ps/um by layer. The wider spacings in the last column cost 10 to 30 %
+more time a micron and a third to a quarter of the repeaters.
+
+Each class of run has its own budget, from the clock period of 1,250 ps,
+40 ps of uncertainty, the launching register or the partition's output arc,
+the select in the path and the capturing register's setup:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Longest
+     - Time for the wire
+     - Per micron
+   * - port register to T_x group (command)
+     - 850 um
+     - about 1,040 ps
+     - 1.2 ps/um
+   * - T_x group to partition (request)
+     - 850 um if the group is far from its partition, 60 um above it
+     - about 600 ps (partition's 700 ps outside budget)
+     - 0.7 ps/um, or none
+   * - partition to port register (response)
+     - 770 um
+     - about 700 ps (the partition's output arc is about 410 ps)
+     - 0.9 ps/um
+   * - port pin to or from its register
+     - 400 um
+     - about 750 ps (450 ps port budgets)
+     - 1.9 ps/um
+   * - events, register port, scan
+     - 770 um
+     - 600 ps to 10 ns
+     - 0.8 ps/um and more
+
+Only a request run that starts far from its partition, or a response run on
+M2, needs repeaters closer than the slew limit allows. Every other run is
+repeated at the widest spacing of its layer. The routed top of release 1.0
+has 1,690,033 um of signal wire, 415,026 um on M2, 231,082 on M3, 470,904 on
+M4, 185,755 on M5, 284,298 on M6 and 102,968 on M7
+(``runs/olivine_rm_buffers.txt``). At the widest spacings this wire needs
+2,594 + 1,070 + 1,811 + 663 + 817 + 275 = 7,230 repeaters, of which the
+partitions' request and response buses (971,193 um) need 4,200. A command
+bit fans out to the four T_x groups, which adds about one buffer at each of
+the 1,076 command bits.
+
+Hold cells are needed where a path is shorter than the hold check plus the
+skew. A port input has a minimum delay of 0 at the mean clock arrival, and
+its register may be clocked up to 62.5 ps from the mean (the sign-off limit
+on port-path registers), so it needs up to that much delay besides the port
+buffer's. With the registers near the mean that is about one hold cell for
+each of the 1,076 command inputs. A scan hop between flops on different
+leaves of the tree sees up to the tree's skew target of 30 ps. In release
+1.0, 3,557 of the top's 6,764 chain hops cross leaves, and at a mean skew of
+15 ps each needs about one hold cell, so the chains need about 3,560. The
+partitions' request inputs need almost none (4 in release 1.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Buffers the budgets call for
+     - Count
+   * - repeaters on long runs, at the widest spacing of their layers
+     - 7,230
+   * - branches of the command bits to the four T_x groups
+     - 1,080
+   * - port buffers
+     - 1,480
+   * - clock tree
+     - 840
+   * - hold cells on port inputs
+     - 1,080
+   * - hold cells on the scan chains
+     - 3,560
+   * - total
+     - 15,270
+
+The target is that count with a margin of 50 % for runs that take lower
+layers than their length needs, detours round crowded gcells and the
+repairs' own slew margins: at most 23,000 buffers and hold cells at the top.
+Release 1.0 holds 48,396 (45,933 ``BUF`` cells and 2,463 ``HB`` cells). The
+repairs' own figures in ``runs/olivine_rm_buffers.rst`` show where the rest
+come from: timing-driven placement repeats the runs on the platform's mean
+wire values (32 ohm/um, nearer M2 and M3 than the layers that the long runs
+take) while its cells still crowd the middle of the strip, and the hold
+repair leaves the paths that it pads with 38 ps of hold slack at the median
+on global routes, against a margin of 10 ps.
 
 Partition
 ~~~~~~~~~

@@ -54,6 +54,13 @@ export PIN_SIDE_WEST  = clk rst_n scan_* reg_* tck trst_n tms tdi tdo
 # Placement
 export PLACE_DENSITY = 0.50
 
+# Hold
+# Repair pads the ends that meet hold narrowly too. On the global routes of
+# top-24 the paths that it padded had 38 ps of hold slack at the median, and
+# 14 ps more once extracted. With a margin just under zero the narrow ends
+# are left, and the repair on the extracted routes mends what is still short.
+export HOLD_SLACK_MARGIN = -1
+
 # Global route
 # The flow repairs setup and hold in one call and routes the changes once.
 # At the top that ended 110 ps short of setup, from hold buffers on setup

@@ -1,0 +1,202 @@
+Attempts at fewer buffers on the top
+====================================
+
+The routed top of release 1.0 holds 45,933 ``BUF`` cells and 2,463 ``HB``
+cells, against the Design plan's target of at most 23,000 buffers and hold
+cells (section Long runs). ``runs/olivine_rm_buffers.rst`` accounts for them:
+28,323 were put in by timing-driven placement while its cells still crowd
+the middle of the strip, 11,149 by placement's slew repair, 14,482 are hold
+cells, 7,127 of them on the scan chains, and the partitions' request and
+response buses carry 18,737. Each attempt below follows one of those
+findings. Each ran from the floorplan in a work tree of its own, on the
+release netlist and partition views, at 8 threads, and was judged at global
+route. The best was taken to a routed layout.
+
+The buffer counts are the flow's ``BUF`` figure and, where the accounting
+ran (``make buffer-account ACCOUNT_LAST=5_1_grt``), the hold cells of both
+kinds. The power column is an estimate of the top's own cells at global
+route (``scripts/stage_power.tcl``): the slow corner, an activity of 0.1 at
+the inputs and 2 at the clock, with the partitions as timing models that
+draw nothing. It compares layouts of one netlist with each other and is not
+the workload power that sign-off reports.
+
+.. list-table:: Global route
+   :header-rows: 1
+   :widths: 16 30 10 10 10 10 14
+
+   * - Run
+     - Change
+     - ``BUF`` cells
+     - Hold cells
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+   * - top-24
+     - release 1.0
+     - 47,739
+     - 13,825
+     - -58.7
+     - +10.2
+     - 35.53
+   * - top-25
+     - no buffers kept from timing-driven placement, M4 and M5 wire values
+     - stopped
+     -
+     - -596.9 before repair
+     -
+     -
+   * - top-26
+     - hold repaired on global routes only
+     - 47,692
+     - 13,652
+     - -63.8
+     - +10.1
+     - 35.49
+   * - top-27
+     - T_x groups above their partitions, port B's registers in the south
+       band
+     - 64,373
+     -
+     - -552.9
+     - +4.1
+     - 46.12
+   * - top-28
+     - hold margin -1 ps before routing
+     - 44,288
+     - 10,385
+     - -58.2
+     - +4.0
+     - 35.26
+   * - top-29
+     - M4 and M5 wire values, M2 and M3 kept for the cells, density 0.40
+     - 51,679
+     -
+     - -317.2
+     - -1.1
+     - 38.74
+   * - top-30
+     - top-28, and only the second repair of timing-driven placement kept
+     - 43,639
+     - 10,162
+     - -55.4
+     - +2.7
+     - 40.56
+
+Setup at global route misses in every run on the same few scan paths
+(``scan_in`` to the register port's address), which the repair on the
+routed design closes, as it did in release 1.0.
+
+top-25: placement keeps none of its own buffers
+-----------------------------------------------
+
+Timing-driven placement repairs the limits at an overflow of 0.3, when the
+cells still crowd the middle of the strip and every run looks long, and
+keeps what it puts in. With ``GPL_KEEP_OVERFLOW = 0`` it kept nothing, and
+the signal wires took the values of M4 and M5 (``set_wire_rc -signal
+-layers``) in place of the platform's mean, which is that of M2 and M3.
+Placement's repair then put in 22,114 buffers, against 28,323 and 11,780
+before. But without the area of those buffers the placement stayed compact:
+its wire was 1.38 against 1.46 million um, and the first global route
+overflowed by 695,093 tracks against 223,428. Setup read -596.9 ps before
+the repair on global routes, and the repair's routes left an overflow of
+224,105, where the flow stopped with an error. A variant with hold repaired
+on global routes only was stopped at the same point.
+
+top-26: hold repaired once, on global routes
+--------------------------------------------
+
+The hold cells of release 1.0 sat on paths with 38 ps of hold slack at the
+median on global routes, against a margin of 10 ps. Hold repaired after the
+clock tree on placement estimates was the first suspect, so the clock tree
+step repaired setup only (``CTS_REPAIR_HOLD = 0``). The repair on global
+routes then put in 13,511 hold cells, as many as both repairs had before:
+the padding is made on the global routes themselves. Not taken.
+
+top-27: placed by the data flow
+-------------------------------
+
+Each partition's T_x group was held in an inclusive region over the lower
+30 um of the channel above its partition, and port B's 1,072 command
+registers in a region over the south band. The regions moved the long run
+from the T_x group's outputs to the port registers' inputs of the groups,
+but the port registers, which feed all four groups, stayed in the middle,
+and the groups' inputs then crossed the whole strip. Timing-driven placement
+grew the cell area by 92 % against 62 %, the first global route overflowed
+by 586,161 tracks, and setup read -552.9 ps with 64,373 buffers. Two earlier
+forms failed sooner: regions over the channel's full height left the other
+cells no room (GPL-0301), and port B's registers placed one by one at their
+pins by a script stood on the grid's via stacks at 146 places, which
+detailed placement refused. Not taken. Port B's registers stay where
+placement puts them (Design plan, Floorplan).
+
+top-28: hold margin just under zero
+-----------------------------------
+
+The hold repair pads ends that meet the margin narrowly as well as those
+that miss it. With ``HOLD_SLACK_MARGIN = -1`` at the clock tree and on global
+routes, and the repair on the extracted routes keeping its 8 ps, the clock
+tree step put in 7,038 hold cells against 7,488 and global route 3,347
+against 6,337. Setup and the power estimate stayed level. A setting of the
+router's price of area in timing repair, tried in the same run, changed no
+count of any step and is not kept. Taken to a routed layout (below).
+
+top-29: the long runs steered to M4 and above
+---------------------------------------------
+
+The signal wires took the values of M4 and M5 for their estimates, and the
+router's capacity on M2 and M3 was cut (0.5 and 0.35 against 0.25) so that
+the long runs would take the layers that the estimates assume. The
+placement density went from 0.5 to 0.4. Placement's repair put in 6,569
+buffers, but the setup repair after the clock tree put in 10,218 and the
+hold repair 8,848, and global route ended at -317.2 ps with 51,679 buffers.
+The file of layer adjustments also dropped the flow's range of routing
+layers, so the global routes used M8 and M9, which the accounting refused
+(wires outside M1 to M7). The run is void as a test of the layers, and was
+not repeated.
+
+top-30: only the second placement repair kept
+---------------------------------------------
+
+With ``GPL_KEEP_OVERFLOW = 0.2`` timing-driven placement keeps its repair
+at an overflow of 0.18 only. That repair grew the area as much as the first
+had (61 %), and placement's own repair added 9,405 buffers against 11,780.
+Global route ended with 43,639 buffers and setup at -55.4 ps, the best of
+the runs, but the power estimate rose by 14 %, mostly in switching. Power
+must not rise, so the run was not taken further.
+
+Routed layout
+-------------
+
+top-28 was routed with the release flow: detailed route, the clean-up of
+router faults and the repair on extracted routes, which put in 1,131 hold
+cells against 657.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - top-24 (release 1.0)
+     - top-28
+   * - cells
+     - 83,225
+     - 80,269
+   * - ``BUF`` cells
+     - 45,933
+     - 41,552
+   * - cell area
+     - 8,758.1 um2
+     - 8,562.5 um2
+   * - setup, hold in the flow
+     - +60.0 ps, +11.4 ps
+     - +56.6 ps, +11.9 ps
+   * - router violations
+     - 0
+     - 0
+
+The target of 23,000 is missed by about 20,000. What limits it is the limit
+repair of timing-driven placement, which accounts for 17,441 of the cells
+left, and the slew repair after it (9,300): both repeat the long runs at
+40 to 60 um, where the slew limit allows 160 to 350 um by layer. Neither a
+wire value nearer the upper layers nor keeping fewer of placement's buffers
+made the router keep the runs on those layers, and both crowded the channel.
