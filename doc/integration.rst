@@ -941,9 +941,12 @@ plan, with the run that measured them.
      - Run
    * - top cells
      - 16,000 first, 25,264 synthesized in the corrected plan
-     - 25,269 synthesized, 83,225 placed and routed (45,933 of them
-       buffers)
-     - top-rel-1, top-24
+     - 25,269 synthesized, 80,269 placed and routed
+     - top-28
+   * - top buffers and hold cells
+     - at most 23,000 (Design plan, Long runs)
+     - 45,419 (41,552 ``BUF`` and 3,867 ``HB`` cells)
+     - top-28
    * - partition cells
      - 24,000 first, 19,436 placed in the corrected plan
      - 11,984 synthesized, 19,712 placed and routed
@@ -960,9 +963,10 @@ plan, with the run that measured them.
      - top-rel-1, part-rel-1, top-drc-s2, part-drc-s2 to s9
 
 The top's extra cells are mostly repeaters on the runs of up to 770 um along
-the strip, and hold buffers. Fencing port B's registers into the south band
-made setup worse (-1,781 ps at global route in top-5), so placement puts them
-where timing is best. ``reg_addr[1:0]`` are byte-address bits that the block
+the strip, and hold cells (``runs/olivine_rm_buffers.rst``). Fencing port B's
+registers into the south band made setup worse (-1,781 ps at global route in
+top-5, -552.9 ps with regions in top-27), so placement puts them where timing
+is best. ``reg_addr[1:0]`` are byte-address bits that the block
 never reads, with no wire beyond the port, so they have nothing to time, and
 the flat-timing check reports them as unloaded inputs.
 

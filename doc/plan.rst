@@ -921,7 +921,53 @@ M4, 185,755 on M5, 284,298 on M6 and 102,968 on M7
 2,594 + 1,070 + 1,811 + 663 + 817 + 275 = 7,230 repeaters, of which the
 partitions' request and response buses (971,193 um) need 4,200. A command
 bit fans out to the four T_x groups, which adds about one buffer at each of
-the 1,076 command bits.
+the 1,076 command bits. By class, against the cells that release 1.0 put on
+each (hold cells included):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 22 24
+
+   * - Class of run
+     - Routed length (um)
+     - Repeaters needed
+     - Cells in release 1.0
+   * - command A and B, data and control
+     - 248,537
+     - 1,044
+     - 11,790
+   * - responses A and B, data and control
+     - 160,199
+     - 662
+     - 4,467
+   * - partition requests
+     - 427,091
+     - 1,860
+     - 8,446
+   * - partition responses
+     - 544,102
+     - 2,338
+     - 10,291
+   * - inside the T_x groups
+     - 77,950
+     - 336
+     - 1,900
+   * - events and wake-ups
+     - 69,277
+     - 306
+     - 1,414
+   * - scan
+     - 29,043
+     - 124
+     - 8,072
+   * - register port, TAP, resets, clock and other logic
+     - 133,833
+     - 560
+     - 2,874
+   * - all
+     - 1,690,033
+     - 7,230
+     - 49,254
 
 Hold cells are needed where a path is shorter than the hold check plus the
 skew. A port input has a minimum delay of 0 at the mean clock arrival, and

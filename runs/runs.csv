@@ -51,3 +51,10 @@ top-22,olivine_rm,layout SDC,global route,-178.6,-1651.8,8.6,-178.6,,,,9515.0,12
 top-23,olivine_rm,layout SDC,place,,,,,,,,,,,6820,,,,"against part-19 and part-20: detailed placement stops (DPL-0010 blocked layers) because an M8 strap across the partition row's lower edge drew M3 stacks into the partitions"
 top-24,olivine_rm,layout SDC,global route,-58.7,-58.7,10.2,-58.7,,,,8740.1,11.91,82568,6820,R8_part2,2121,4427,"against part-20: strip 822.6 um, M8 straps 0.26 um clear of the partition row's edges, M7 straps over the pin pieces"
 top-24,olivine_rm,layout SDC,final,60.0,0.0,11.4,-58.7,,,0,8758.1,11.93,83225,6820,,,,"routed repair: 2465 cells changed, 4241 nets routed again, 0 violations"
+top-25,olivine_rm,layout SDC,global route,-596.9,-239078.9,,-596.9,224105,,,,,,6820,,,,"top-24 with no buffers kept from timing-driven placement and M4/M5 wire values: first routes overflowed by 695,093 tracks against 223,428; the repair's reroute stopped the flow"
+top-26,olivine_rm,layout SDC,global route,-63.8,-71.2,10.1,-63.8,,,,8728.6,11.89,82532,6820,,,,"top-24 with hold repaired on global routes only: 47,692 BUF cells against 47,739, hold cells 13,652 against 13,825; not taken"
+top-27,olivine_rm,layout SDC,global route,-552.9,-86287.1,4.1,-552.9,16340,,,10224.3,13.93,99867,6820,,,,"T_x groups in regions above their partitions and port B's registers in the south band: 64,373 BUF cells; not taken"
+top-28,olivine_rm,layout SDC,global route,-58.2,-73.1,4.0,-58.2,,,,8528.8,11.62,79138,6820,,,,"hold margin -1 ps before routing: 44,288 BUF cells, hold cells 10,385 against 13,825; taken"
+top-28,olivine_rm,layout SDC,final,56.6,0.0,11.9,-58.2,,,0,8562.5,11.67,80269,6820,,,,"routed repair put in 1,131 hold cells; 41,552 BUF cells against 45,933"
+top-29,olivine_rm,layout SDC,global route,-317.2,-1253.9,-1.1,-317.2,3401,,,9303.8,12.68,86423,6820,,,,"M4/M5 wire values, M2/M3 capacity cut, density 0.40, hold margin -1: 51,679 BUF cells; the layer file dropped the routing layer range (void)"
+top-30,olivine_rm,layout SDC,global route,-55.4,-55.4,2.7,-55.4,,,,8414.6,11.47,78445,6820,,,,"top-28 with only timing-driven placement's second repair kept: 43,639 BUF cells, but the power estimate 14 % up; not taken"
