@@ -196,7 +196,22 @@ cells against 657.
 
 The target of 23,000 is missed by about 20,000. What limits it is the limit
 repair of timing-driven placement, which accounts for 17,441 of the cells
-left, and the slew repair after it (9,300): both repeat the long runs at
-40 to 60 um, where the slew limit allows 160 to 350 um by layer. Neither a
-wire value nearer the upper layers nor keeping fewer of placement's buffers
-made the router keep the runs on those layers, and both crowded the channel.
+left, and the slew repair after it (9,300). Three request runs of release 1.0
+traced in the routed layout show how they repeat: ``BUFx2`` and ``BUFx3``
+cells every 45 to 47 um, with input slews of 40 to 116 ps, a third of the
+library's 320 ps, where the slew limit would allow 160 to 350 um by layer::
+
+    == chain to u_part3/req_data[22]
+    rebuffer30989      BUFx2_ASAP7_75t_L   x 611.3  in_slew  76 ps
+    load_slew43507     BUFx2_ASAP7_75t_SL  x 564.7  in_slew 112 ps
+    load_slew43506     BUFx2_ASAP7_75t_L   x 518.2  in_slew  85 ps
+    load_slew43505     BUFx2_ASAP7_75t_L   x 471.5  in_slew  86 ps
+    rebuffer15773      BUFx2_ASAP7_75t_L   x 425.4  in_slew 111 ps
+
+The spacing is the repair's own choice and not a length limit: on the placed
+top of release 1.0 with timing-driven placement's buffers taken out, the
+limit repair put in 26,857 buffers with its default and 28,333 with
+``-max_wire_length 250``. Neither a wire value nearer the upper layers nor
+keeping fewer of placement's buffers made the runs take fewer repeaters
+without crowding the channel. Repeaters placed by a script at the derived
+spacing before any repair, and held from the repairs, were not tried.
