@@ -129,6 +129,26 @@ pins by a script stood on the grid's via stacks at 146 places, which
 detailed placement refused. Not taken. Port B's registers stay where
 placement puts them (Design plan, Floorplan).
 
+The placed cells of top-27, against those of top-28, which places freely.
+Both pictures were drawn from the placement database (``3_place.def``) by
+``make pnr-olivine_rm-image``: top-27's in a rebuild of its work tree to
+placement on 2026-12-22, top-28's from the clean build of release 1.1.
+Partitions are blue, the wait-list macros green at the west edge.
+
+.. image:: olivine_rm_placed_top27.png
+   :alt: top-27: the T_x groups fill the lower part of the channel above
+         each partition, and the rest of the logic gathers in the middle
+
+.. image:: olivine_rm_placed_top28.png
+   :alt: top-28: the logic gathers over the middle of the strip, above
+         u_part1 and u_part2
+
+In top-27 a band of cells fills the lowest 30 um of the channel along the
+whole strip, where the four groups' regions lie, and the port registers and
+the rest of the logic still form the mound over the middle. In top-28 the
+mound covers the channel above ``u_part1`` and ``u_part2`` and thins out
+towards both ends.
+
 top-28: hold margin just under zero
 -----------------------------------
 
