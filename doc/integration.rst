@@ -13,8 +13,9 @@ half B. It is built in ASAP7 and closed at 800 MHz at the slow corner
 (0.63 V, 100 C).
 
 The ports and registers are specified in the Interface page, and the design
-and its budgets in the Design plan. The partition is signed off. The top is
-not, because its static IR drop still fails (see Known limits).
+and its budgets in the Design plan. Both levels are signed off in release
+1.0; the Known limits section gives what differs from the plan and the
+layout that the repository builds now.
 
 Hand-off views
 --------------

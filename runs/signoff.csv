@@ -4,19 +4,19 @@ olivine_rm,bench_entries_per_cycle,16
 olivine_rm,bench_get_latency_cycles,9
 olivine_rm,bench_workload_from_ns,970
 olivine_rm,bench_workload_to_ns,2220
-olivine_rm,cell_area_um2,8507.95
+olivine_rm,cell_area_um2,8312.34
 olivine_rm,core_area_um2,119110
 olivine_rm,die_area_um2,120157
 olivine_rm,excepted_endpoints,678
 olivine_rm,exceptions,50
-olivine_rm,hold_slack_ns,0.011403
+olivine_rm,hold_slack_ns,0.011646
 olivine_rm,max_delays_ns,1.25
 olivine_rm,period_ns,1.25
-olivine_rm,power_mw,215.573
-olivine_rm,setup_slack_ns,0.064912
+olivine_rm,power_mw,215.134
+olivine_rm,setup_slack_ns,0.062961
 olivine_rm,synth_cells,25263
 olivine_rm,timed_endpoints,51197
-olivine_rm,wire_length_um,1.68901e+06
+olivine_rm,wire_length_um,1.68366e+06
 rm_part,bench_bist_cycles,3040
 rm_part,bench_entries_per_cycle,16
 rm_part,bench_get_latency_cycles,9
