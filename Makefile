@@ -112,7 +112,9 @@ PICTURES_LEFS_olivine_rm ?= build/pnr/rm_part/views/rm_part.lef
 PICTURES_IR ?= build/signoff/olivine_rm/ir/VDD.voltage.csv
 PICTURES_MAX_BYTES ?= 300000
 PICTURES_PYTHON ?= $(or $(PYTHON_EXE),python3)
-pictures_last_run = $(shell awk -F, '$$2 == "$(1)" { run = $$1 } END { print run }' runs/runs.csv)
+# The pictures name the level's last routed layout in the runs table, since
+# trials at global route may follow it there
+pictures_last_run = $(shell awk -F, '$$2 == "$(1)" && $$4 == "final" { run = $$1 } END { print run }' runs/runs.csv)
 PICTURES_RUN_rm_part ?= $(call pictures_last_run,rm_part)
 PICTURES_RUN_olivine_rm ?= $(call pictures_last_run,olivine_rm)
 
