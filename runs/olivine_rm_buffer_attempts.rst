@@ -234,4 +234,131 @@ limit repair put in 26,857 buffers with its default and 28,333 with
 ``-max_wire_length 250``. Neither a wire value nearer the upper layers nor
 keeping fewer of placement's buffers made the runs take fewer repeaters
 without crowding the channel. Repeaters placed by a script at the derived
-spacing before any repair, and held from the repairs, were not tried.
+spacing before the repairs are the next section.
+
+Planned repeaters (top-31 to top-35)
+------------------------------------
+
+The scripts in ``flow/trials/`` give each long signal net of the top a
+chain of ``BUFx6f_ASAP7_75t_L`` repeaters at a planned spacing, hold the
+chain's cells and nets from the repairs (dont-touch), and give them back
+later (the header of ``flow/trials/plan_repeaters.tcl`` says which nets
+qualify). They are not part of the build. Each run below started from
+top-28's floorplan (``3_2_place_iop``) of the clean build of release 1.1, in
+a work tree of its own, at 8 threads, on 2026-12-22, with the make line::
+
+    make pnr-olivine_rm-grt PNR_VARIANT_olivine_rm=NAME \
+      PRE_GLOBAL_PLACE_TCL=$PWD/flow/trials/plan_place.tcl \
+      POST_RESIZE_TCL=$PWD/flow/trials/plan_release.tcl \
+      PLAN_REPEATER_SPACING=UM PLAN_REPEATER_CELL=BUFx6f_ASAP7_75t_L
+
+top-31 also set ``PLAN_RELEASE="cells nets"``; top-32 and top-33 set
+``POST_GLOBAL_ROUTE_TCL=$PWD/flow/trials/plan_route_repair.tcl``; top-34
+and top-35 set that and ``PRE_RESIZE_TCL=$PWD/flow/trials/plan_resize.tcl``
+in place of ``PRE_GLOBAL_PLACE_TCL``. The first runs used earlier copies
+of these scripts in the work tree; top-34 run again from the committed
+files gave the same figures at the clock tree and on global routes. The
+spacings come from the Design plan
+(Long runs): 200 um lies within the slew limit on M3 and above, 150 um
+within the request runs' 0.7 ps/um on M4 and M5, and 100 um is about the
+fastest spacing on M3 and M4.
+
+.. list-table:: Planned repeaters, at the clock tree and on global routes
+   :header-rows: 1
+   :widths: 10 34 8 10 10 10 9 9
+
+   * - Run
+     - Planned
+     - Planted
+     - ``BUF`` cells, tree
+     - ``BUF`` cells, routes
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+   * - top-28
+     - none
+     -
+     - 40,859
+     - 44,288
+     - -58.2
+     - +4.0
+     - 35.26
+   * - top-31
+     - before placement, 200 um; cells and nets given back after the limit
+       repair
+     - 8,847
+     - 39,241
+     - 44,832
+     - -101.5
+     - +6.7
+     - 40.84
+   * - top-32
+     - as top-31; nets held until global route
+     - 8,847
+     - 40,022
+     - 48,165
+     - -211.3
+     - +0.6
+     - 41.99
+   * - top-33
+     - as top-32, 130 um
+     - 14,902
+     - 45,396
+     - 53,298
+     - -143.9
+     - +7.4
+     - 33.85
+   * - top-34
+     - after placement, placer's 28,323 repair buffers taken out, each
+       repeater at its share of the run, 150 um; nets held until global
+       route
+     - 4,163
+     - 32,736
+     - 43,830
+     - -266.0
+     - +2.3
+     - 38.01
+   * - top-35
+     - as top-34, 100 um
+     - 7,418
+     - 33,655
+     - 47,052
+     - -178.1
+     - +2.0
+     - 38.96
+
+The power column is the same estimate as above, at global route. Hold
+cells were not counted apart in these runs.
+
+Planted before global placement (top-31 to top-33), the chains did not
+spread between their ends: the placer drew them together at one end. In
+top-33's placement, half of the 19,312 chain segments are under 5 um and one in
+ten is over 79 um. Response chains of ``u_part3`` kept six repeaters
+within 5 um of each other next to the register 320 um away from the
+partition's pin, and chains planned on the first placement's distances
+ended up where driver and sink stood side by side. Timing-driven placement
+and the limit repair after it put in fewer buffers (4,906 against 11,780
+in top-31), but the setup repair after the clock tree, once it could take
+the repeaters out, took out 14,258 buffers and put in 11,341, and on the
+global routes the held nets read 1,016 to 1,021 slew faults when they were
+given back (top-32, top-33), which the repairs mended with more buffers.
+
+Planted after global placement at fixed places (top-34, top-35), the
+repeaters stayed spread, and the clock tree stage ended with 32,736 and
+33,655 ``BUF`` cells against 40,859, the lowest of any run. The placement's
+estimate already read 84 and 29 ps worse setup than top-28's, and the
+global routes read -517 and -238 ps before repair, against -171 and -116 ps
+on the estimate. Setup repair and the hold repair after it then put the
+buffers back: top-35's hold repair on the global routes put in 11,680 hold
+cells. top-34 ended with 43,830 ``BUF`` cells, 458 fewer than top-28, but
+with setup 208 ps worse; top-35 with 47,052 and setup 120 ps worse.
+
+None of the five is taken. The plan saves buffers up to the clock tree and
+loses them on the global routes, where the planned runs read slower than
+their estimate. The runs' layers were not counted in these trials; the
+accounting of release 1.0 found about two thirds of the partitions'
+request and response wire on M2 to M4 (``runs/olivine_rm_buffers.txt``),
+where a spacing derived for M4 and above breaks the slew limit on M2 and
+M3 and the request budget on M3 and M4. A plan would need the runs' layers
+assigned with it to hold its count through routing, which the forced layer
+ranges of top-21 and top-22 and the wire values of top-29 did not achieve.

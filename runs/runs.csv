@@ -58,3 +58,8 @@ top-28,olivine_rm,layout SDC,global route,-58.2,-73.1,4.0,-58.2,,,,8528.8,11.62,
 top-28,olivine_rm,layout SDC,final,56.6,0.0,11.9,-58.2,,,0,8562.5,11.67,80269,6820,,,,"routed repair put in 1,131 hold cells; 41,552 BUF cells against 45,933"
 top-29,olivine_rm,layout SDC,global route,-317.2,-1253.9,-1.1,-317.2,3401,,,9303.8,12.68,86423,6820,,,,"M4/M5 wire values, M2/M3 capacity cut, density 0.40, hold margin -1: 51,679 BUF cells; the layer file dropped the routing layer range (void)"
 top-30,olivine_rm,layout SDC,global route,-55.4,-55.4,2.7,-55.4,,,,8414.6,11.47,78445,6820,,,,"top-28 with only timing-driven placement's second repair kept: 43,639 BUF cells, but the power estimate 14 % up; not taken"
+top-31,olivine_rm,layout SDC,global route,-101.5,-492.5,6.7,-101.5,,,,8596.6,11.71,79822,6820,,,,"8,847 repeaters planned at 200 um before global placement, given back after the limit repair: 44,832 BUF cells; not taken"
+top-32,olivine_rm,layout SDC,global route,-211.3,-2824.3,0.6,-211.3,,,,8785.0,11.97,83203,6820,,,,"as top-31 with the planned nets held until global route: 48,165 BUF cells; not taken"
+top-33,olivine_rm,layout SDC,global route,-143.9,-397.0,7.4,-143.9,,,,9268.0,12.63,88484,6820,,,,"as top-32 at 130 um, 14,902 planned: 53,298 BUF cells; not taken"
+top-34,olivine_rm,layout SDC,global route,-266.0,-1697.1,2.3,-266.0,,,,8666.7,11.81,79488,6820,,,,"placement's repair buffers taken out and 4,163 repeaters planted at 150 um at fixed places: 32,736 BUF cells at the tree, 43,830 on global routes; not taken"
+top-35,olivine_rm,layout SDC,global route,-178.1,-848.0,2.0,-178.1,,,,9440.9,12.86,81810,6820,,,,"as top-34 at 100 um, 7,418 planted: 47,052 BUF cells; not taken"
