@@ -448,8 +448,9 @@ Port budgets count from the mean arrival of the clock at the block's port
 registers, not from the clock pin. Balance your tree to the ``clk`` pin with
 the insertion delay given in the Liberty model, so that the budgets hold at
 the cluster flops. In the final layouts the port-path registers lie within
-24.9 ps of their mean, and the mean arrivals of the top and the partitions
-lie 17 to 22 ps apart (own flat-timing check on top-24 with part-20).
+33.7 ps of their mean, and the mean arrivals of the top and the partitions
+lie 18 to 24 ps apart (own flat-timing check of release 1.1, top-28 with
+part-20).
 
 In shift mode, drive ``clk`` and ``reg_clk`` from one 10 ns clock, in phase.
 The scan chains pass from ``reg_clk`` flops into ``clk`` flops through a
@@ -574,15 +575,15 @@ corners, with these worst slacks.
    * - ``rm_part`` alone
      - +32.9 ps
      - +8.6 ps
-     - part-rel-1
+     - part-rel-2
    * - ``olivine_rm`` with the partitions' timing models
-     - +64.9 ps
-     - +11.4 ps
-     - top-rel-1
+     - +63.0 ps
+     - +11.6 ps
+     - top-rel-2
    * - flat across both levels
-     - +67.3 ps
-     - +8.6 ps
-     - own flat-timing check on top-24 with part-20
+     - +69.6 ps
+     - +6.8 ps
+     - own flat-timing check of release 1.1 (top-28 with part-20)
 
 Resets and start-up
 -------------------
@@ -705,10 +706,11 @@ columns of one net would leave 100 um.
      - ``VSS``
 
 Coordinates are from the block's lower-left corner, with k from 0 to 8 in
-the first column and 0 to 7 in the second, as in the sign-off configuration
-of layout top-24. Each column lies midway between a ``VDD`` and a ``VSS``
-strap on M9, so the columns move with those straps. Each bump lands on the
-M9 straps of its net under a 16 um pad, two or three of them, and the
+the first column and 0 to 7 in the second, as in the block's sign-off
+configuration, which is unchanged since layout top-24. Each column lies
+midway between a ``VDD`` and a ``VSS`` strap on M9, so the columns move
+with those straps. Each bump lands on the M9 straps of its net under a
+16 um pad, two or three of them, and the
 block's sign-off feeds the net at five points along each (345 points on
 ``VDD`` and 340 on ``VSS``). The straps are in the LEF abstract and the GDS.
 
@@ -737,17 +739,17 @@ alternating ``PUT`` and ``GET``. The measured drops are under Known limits.
      - Measured
      - Run
    * - whole block
-     - 215.6 mW
-     - top-rel-1
+     - 215.1 mW
+     - top-rel-2
    * - one partition (``u_part0``, at full rate)
      - 45.8 mW
-     - part-rel-1
+     - part-rel-2
    * - the top's own cells and wait-list macros
-     - 32.5 mW
-     - top-rel-1, less four partitions
+     - 32.0 mW
+     - top-rel-2, less four partitions
 
 The top's run counts every partition at the power of ``u_part0``, although
-the workload keeps only ``u_part0`` and ``u_part1`` busy, so 215.6 mW is an
+the workload keeps only ``u_part0`` and ``u_part1`` busy, so 215.1 mW is an
 upper figure for that workload. Every SRAM macro counts with 1.5 mW, the
 specification's figure for an accessed macro, so these figures are
 estimates.
@@ -925,11 +927,11 @@ the RTL testbench (``test=mbist_abort``), and a TAP reset during a run in
 Known limits
 ------------
 
-Release 1.0 (commit c1914a0) is signed off at both levels:
+Release 1.1 (commit d190985) is signed off at both levels:
 from a clean checkout, sign-off under the release bars read SIGNOFF PASS on
-``rm_part`` (part-rel-1) and on ``olivine_rm`` (top-rel-1), with a static drop
-of 1.17 % on ``VDD`` and 0.86 % on ``VSS`` at the top against 1.8 %
-(``runs/release_1.0.rst``). The table gives the figures that differ from the
+``rm_part`` (part-rel-2) and on ``olivine_rm`` (top-rel-2), with a static drop
+of 1.10 % on ``VDD`` and 0.80 % on ``VSS`` at the top against 1.8 %
+(``runs/release_1.1.rst``). The table gives the figures that differ from the
 plan, with the run that measured them.
 
 .. list-table::
@@ -951,7 +953,7 @@ plan, with the run that measured them.
    * - partition cells
      - 24,000 first, 19,436 placed in the corrected plan
      - 11,984 synthesized, 19,712 placed and routed
-     - part-rel-1, part-20
+     - part-rel-2, part-20
    * - port B's command registers
      - in the south band
      - about half in the south band, the rest in the north channel
@@ -961,7 +963,8 @@ plan, with the run that measured them.
      - the deck ran on 249 of the top's 1,245 windows and 36 of the
        partition's 133; more draws were clean, about 357 distinct
        windows at the top and 82 in the partition in all
-     - top-rel-1, part-rel-1, top-drc-s2, part-drc-s2 to s9
+     - top-rel-2, part-rel-2; the extra draws top-drc-s2 and part-drc-s2
+       to s9 on the layouts of release 1.0
 
 The top's extra cells are mostly repeaters on the runs of up to 770 um along
 the strip, and hold cells (``runs/olivine_rm_buffers.rst``). Fencing port B's
