@@ -175,7 +175,9 @@ module rm_core_ctrl #(
             running <= run_start | (running & !run_end);
             restoring <= run_end | (restoring & !restore_end);
             holding <= mbist_seen & (restore_end | holding);
-            if (run_start) begin
+            // Clear done as soon as the instruction arrives, since the drain
+            // before the run can take hundreds of cycles
+            if (close_start) begin
                 done_flag <= 1'b0;
             end else if (restore_end) begin
                 done_flag <= all_done;

@@ -82,7 +82,10 @@ module rm_tap (
     reg       select_scan;
     reg       select_mbist;
 
-    always @(posedge tck or negedge trst_n) begin
+    // Latch the instruction on the falling edge of tck in Update-IR and
+    // Test-Logic-Reset, as IEEE 1149.1 requires, so that the core sees it
+    // half a tck period earlier than at the next rising edge.
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             select_idcode <= 1'b1;
             select_scan <= 1'b0;
