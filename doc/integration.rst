@@ -857,7 +857,7 @@ Take the fail bits from the same capture in which done is 1. Done is set at
 least 32 ``clk`` cycles after the last fail bit is final, and every status bit
 crosses into ``tck`` through its own synchronizer, so that capture always
 holds the final fail bits. Done and fail keep their values until the next run
-starts.
+starts or a core reset.
 
 Measured run
 ~~~~~~~~~~~~

@@ -208,11 +208,12 @@ answered with ``ERROR`` and changes nothing:
 * the command is a ``GET`` or ``GET_NOWAIT`` from a thread that already has a
   ``GET`` or ``GET_NOWAIT`` in flight, or is parked.
 
-A thread has a get in flight from the transfer of its ``GET`` or
-``GET_NOWAIT`` until its response. A thread is parked from a ``PARKED``
-response until its wake-up. A get that is answered ``ERROR`` for any reason
-ends its own flight with that response and does not end the flight or parking
-of an earlier get. ``PUT`` commands are never refused for a busy thread.
+A get refused because its thread is busy or belongs to the other half is not
+in flight. Any other ``GET`` or ``GET_NOWAIT`` is in flight from its transfer
+until its response, and a get transferred in the cycle of that response is
+taken. A thread is parked from a ``PARKED`` response until its wake-up. An
+``ERROR`` never ends the flight or parking of an earlier get. ``PUT`` commands
+are never refused for a busy thread.
 
 Status codes
 ------------
@@ -265,8 +266,8 @@ latency. After the issue slot nothing stalls. Responses on one port therefore
 come in the order of the commands, and one port never has two responses in one
 cycle.
 
-In a build with fewer than 8 lanes, a command of more than ``LANES`` entries
-moves in two beats and takes two consecutive cycles of its partition's issue
+In a build with fewer than 8 lanes, a command whose count field is above
+``LANES``, refused or not, moves in two beats and takes two consecutive cycles of its partition's issue
 slot. Its port's ready output is low for one cycle after it is transferred, so
 the port's next command is transferred at least two cycles later and issues no
 earlier than the cycle after the second beat, and a command
@@ -534,7 +535,7 @@ all 42 memories at the speed of ``clk``. The run ends within 20,000 ``clk``
 cycles of the Update-IR. The done bit is set at least 32 ``clk`` cycles after
 the last fail bit has its final value, so a status read with done set always
 holds the final fail bits. Done and fail keep their values until the next run
-starts.
+starts or a core reset.
 
 When the engines stop, because the run has ended or because it was aborted,
 the core is restored to its state after reset: every ring is cleared, and
@@ -543,8 +544,9 @@ Update-IR that loads another instruction, and a TAP reset, abort a run that is
 still going. The command and register ports open again once the restore is
 complete and the TAP no longer holds the ``MBIST`` instruction.
 
-Load ``MBIST`` again only after the restore has ended, which the opening of
-the command ports shows. An ``MBIST`` instruction loaded while the core is
+Load ``MBIST`` only once the command ports have opened after a core reset, at
+the latest 200 ``clk`` cycles after ``rst_n`` rises. Load it again only after
+the restore has ended, which the opening of the command ports shows. An ``MBIST`` instruction loaded while the core is
 still being restored starts no run, and its done bit never rises. Note that
 the TAP can load the instruction again before the restore ends, even with
 ``tck`` at 50 MHz or slower: when a run is aborted while the wake-ups already
