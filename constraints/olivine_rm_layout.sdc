@@ -8,9 +8,11 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins {u_tap.select_scan*/QN}]
 
 # Test controls
-# scan_en changes only in shift mode, where clk runs at 10 ns, so its paths
-# to the scan flops and partitions get the shift period.
-set_max_delay 10000 -from [get_ports scan_en]
+# scan_en changes only in shift mode, where the tester takes 4 ns of the
+# 10 ns cycle, so its paths to the scan flops and partitions are bounded at
+# the 5,960 ps that remain. The functional 450 ps input delay counts too, so
+# the bound is that much tighter.
+set_max_delay 5960 -from [get_ports scan_en]
 # Test mode is set through the TAP before a scan test and held through it,
 # so its paths to the clock gates and partitions get the shift period. They
 # start in tck, and the crossing's hold exception stays in force.
@@ -26,3 +28,10 @@ set_max_delay -ignore_clock_latency 10000 -from [get_cells {u_tap.select_scan*}]
 # only for slew.
 unset_path_exceptions -setup -to [get_ports scan_out*]
 set_max_delay -ignore_clock_latency 1250 -to [get_ports scan_out*]
+
+# Register port crossings
+# In the capture cycle of a scan test clk and reg_clk are one clock, so the
+# paths between them get their hold repair. Their setup keeps the functional
+# bound.
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]

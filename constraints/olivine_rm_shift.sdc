@@ -15,8 +15,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Test controls
-# Shift mode: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan enable are timed
+# against the tester's budget, and the capture cycle between two shifts is
+# timed at the shift period as well.
 # Shift mode: the TAP holds SCAN, so test mode holds every clock gate open.
 # The flag's flop has only an inverted output, which therefore reads 0.
 set_case_analysis 0 [get_pins {u_tap.select_scan*/QN}]
@@ -85,25 +86,9 @@ set_max_delay -ignore_clock_latency 1250 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # Register port crossings
-# In shift mode the tester drives clk and reg_clk from one 10 ns clock, and
-# the chain that starts with the register port's reg_clk flops passes into
-# clk through a lockup latch. Paths between the two clocks are therefore
-# timed as one clock, with setup and hold, and only the port's own
-# crossings keep their bound below.
-set register_crossings [get_cells {u_reg.request_held* u_reg.write_held* u_reg.address_held* u_reg.wdata_held*}]
-set core_crossings [get_cells {u_reg.acking* u_reg.u_rdata.q*}]
-# The request crosses into clk through a two-flop synchronizer, and the
-# address and data it qualifies are held until the acknowledge. Each path is
-# bounded by one core cycle and has no hold check.
-set_max_delay -ignore_clock_latency 1250 -from $register_crossings -to [get_clocks clk]
-# The request and its held address and data have no common clock edge with clk.
-set_false_path -hold -from $register_crossings -to [get_clocks clk]
-# The acknowledge crosses back through a two-flop synchronizer, and the read
-# data it qualifies is held until the request falls. Each path is bounded by
-# one core cycle and has no hold check.
-set_max_delay -ignore_clock_latency 1250 -from $core_crossings -to [get_clocks reg_clk]
-# The acknowledge and the held read data have no common clock edge with reg_clk.
-set_false_path -hold -from $core_crossings -to [get_clocks reg_clk]
+# The tester drives clk and reg_clk from one 10 ns clock in phase, so every
+# path between them, the register port's own crossings included, is timed
+# as a single-cycle path with setup and hold, as the capture cycle needs.
 
 # TAP crossings
 # The MBIST start level crosses into clk through a two-flop synchronizer,

@@ -13,8 +13,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # Test controls
-# Shift mode: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan enable are timed and
+# the capture cycle between two shifts is timed at the shift period as well.
 # Shift mode: test mode holds every clock gate open.
 set_case_analysis 1 [get_ports test_mode]
 
