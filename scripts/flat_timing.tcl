@@ -371,6 +371,53 @@ verdict [expr {$setup_wns ne "none" && $setup_wns >= 0}] setup \
 verdict [expr {$hold_wns ne "none" && $hold_wns >= 0}] hold \
   "hold: worst slack $hold_wns ps, total negative $hold_tns ps"
 
+# In shift mode, check that scan_en reaches every scan enable through a
+# timed path, and that hold is checked between reg_clk and clk, which are
+# one clock in the capture cycle of a scan test
+if {$mode eq "shift"} {
+  set enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      dict set enables [get_full_name $pin] 1
+    }
+  }
+  set reached {}
+  if {[dict size $enables]} {
+    foreach end [find_timing_paths -from [get_ports scan_en] -path_delay max \
+        -group_path_count [dict size $enables] -endpoint_path_count 1] {
+      set name [get_full_name [get_property $end endpoint]]
+      if {[dict exists $enables $name]} {
+        dict set reached $name 1
+      }
+    }
+  }
+  verdict [expr {[dict size $enables] > 0 && [dict size $reached] == [dict size $enables]}] scan_enable \
+    "[dict size $reached] of [dict size $enables] scan enables timed from scan_en"
+  foreach {from to} {reg_clk clk clk reg_clk} {
+    set ends {}
+    foreach side {max min} {
+      set names {}
+      foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+          -group_path_count 100000 -endpoint_path_count 1] {
+        dict set names [get_full_name [get_property $end endpoint]] 1
+      }
+      dict set ends $side $names
+    }
+    set unheld {}
+    foreach name [dict keys [dict get $ends max]] {
+      if {![dict exists $ends min $name]} {
+        lappend unheld $name
+      }
+    }
+    foreach name [lrange $unheld 0 4] {
+      say "      no hold check: $from to $name"
+    }
+    set timed [dict size [dict get $ends max]]
+    verdict [expr {$timed > 0 && ![llength $unheld]}] capture_hold \
+      "hold checked on [expr {$timed - [llength $unheld]}] of $timed endpoints with a setup path from $from to $to"
+  }
+}
+
 # List the worst paths across a partition boundary
 proc level_of {name} {
   if {[regexp {^(u_part\d+)/} $name -> instance]} {
