@@ -193,6 +193,10 @@ own-checks-selftest: own-checks-placed-inputs
 	  FLAT_CONFIG=tests/cases/checks_unread_short.toml),^FAIL  1 inputs drive nothing but are not listed); \
 	$(call checks_expect,flat_free_input,$(call checks_flat_case,flat_free_input,\
 	  FLAT_SDC=tests/cases/checks_flat_free_input.sdc),^FAIL  1 inputs with neither an input delay nor a bound); \
+	$(call checks_expect,flat_scan_en_held,$(call checks_flat_case,flat_scan_en_held,\
+	  FLAT_MODE=shift FLAT_SDC=tests/cases/checks_flat_scan_en_held.sdc),^FAIL  0 of [0-9]+ scan enables timed from scan_en); \
+	$(call checks_expect,flat_crossing_hold,$(call checks_flat_case,flat_crossing_hold,\
+	  FLAT_MODE=shift FLAT_SDC=tests/cases/checks_flat_crossing_hold.sdc),^FAIL  hold checked on [0-9]+ of [0-9]+ endpoints with a setup path from reg_clk to clk); \
 	$(call checks_expect,vt_share,python3 scripts/check_vt.py checks_case \
 	  tests/cases/checks_slvt_share.v --pending /dev/null,^FAIL  SLVT share); \
 	$(call checks_expect,vt_missing,python3 scripts/check_vt.py checks_case \
