@@ -19,7 +19,7 @@ proc register_port_arrival {clock_name} {
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 994 "no $clock_name sinks in the register port"
+    utl::error FLW 942 "no $clock_name sinks in the register port"
   }
   return [list [expr {$total / $count}] $count]
 }
@@ -30,11 +30,11 @@ set units [[ord::get_db_block] getDbUnitsPerMicron]
 set location [list [expr {double($port_x) / $units + 2.0}] [expr {double($port_y) / $units}]]
 set buffer_cell [lindex $::env(CLOCK_TREE_BUFFERS) 0]
 
-for {set step 0} {$step < 40} {incr step} {
+for {set step 0} {$step < 60} {incr step} {
   lassign [register_port_arrival clk] core_arrival core_count
   lassign [register_port_arrival reg_clk] port_arrival port_count
   set gap [expr {$core_arrival - $port_arrival}]
-  utl::info FLW 995 [format "clk %.1f ps at %d sinks, reg_clk %.1f ps at %d sinks, gap %.1f ps" \
+  utl::info FLW 943 [format "clk %.1f ps at %d sinks, reg_clk %.1f ps at %d sinks, gap %.1f ps" \
     $core_arrival $core_count $port_arrival $port_count $gap]
   if {$step > 0 && $gap < $last_delay / 2} {
     break
@@ -48,6 +48,9 @@ for {set step 0} {$step < 40} {incr step} {
   estimate_parasitics -placement
   lassign [register_port_arrival reg_clk] after count
   set last_delay [expr {$after - $before}]
+}
+if {$gap > $last_delay} {
+  utl::warn FLW 944 [format "reg_clk still %.1f ps ahead of clk at the register port" $gap]
 }
 
 detailed_placement
