@@ -51,6 +51,12 @@ foreach {iterm source} $::macro_clock_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Balance the level's own clock roots, where it has any
+set balance $::env(FLOW_ROOT)/$::env(DESIGN_NAME)/clock_balance.tcl
+if {[file exists $balance]} {
+  source $balance
+}
+
 # Read the constraints again, now that port budgets can count from the
 # mean arrival of the built tree
 set ::clock_tree_built 1
