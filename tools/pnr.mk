@@ -56,7 +56,7 @@ PNR_TOOL_HOOKS_olivine_rm = PRE_GLOBAL_ROUTE_TCL=$(PNR_ROOT)/tools/pnr_grt.tcl
 # Files that hooks source, by the first stage that reads them
 PNR_SOURCED = floorplan=$(PNR_ROOT)/flow/common/pin_spread.tcl floorplan=$(PNR_ROOT)/flow/common/pdn_pads.tcl \
   floorplan=$(PNR_ROOT)/flow/common/pin_access.tcl cts=$(PNR_ROOT)/flow/common/figures.tcl
-PNR_SOURCED_olivine_rm = fill=$(PNR_ROOT)/flow/olivine_rm/route_shorts.tcl
+PNR_SOURCED_olivine_rm = fill=$(PNR_ROOT)/flow/olivine_rm/route_shorts.tcl cts=$(PNR_ROOT)/flow/olivine_rm/clock_balance.tcl
 
 # The partition's abstract and corner views feed the top
 PNR_VIEWS_rm_part    :=
