@@ -454,7 +454,11 @@ part-20).
 
 In shift mode, drive ``clk`` and ``reg_clk`` from one 10 ns clock, in phase.
 The scan chains pass from ``reg_clk`` flops into ``clk`` flops through a
-lockup latch, and the shift constraints time the two as one clock.
+lockup latch, and the shift constraints time the two as one clock, with
+setup and hold, for the shift and the capture cycle. The block delays ``reg_clk``
+at its pin so that the register port's flops are clocked about 60 ps before
+the mean arrival of ``clk``, and the Liberty model's insertion delay of
+``reg_clk`` includes that delay.
 
 Port budgets
 ------------
@@ -853,11 +857,9 @@ Start a run once ``cmda_ready`` and ``cmdb_ready`` are high after reset, then:
    sends one wake-up to every thread that was parked before the run.
 #. Configure the rings again before use.
 
-Take the fail bits from the same capture in which done is 1. Done is set at
-least 32 ``clk`` cycles after the last fail bit is final, and every status bit
-crosses into ``tck`` through its own synchronizer, so that capture always
-holds the final fail bits. Done and fail keep their values until the next run
-starts or a core reset.
+Take the fail bits from the same capture in which done is 1. Every status bit
+crosses into ``tck`` through its own synchronizer, and the Interface (Memory
+BIST) gives when done and fail change.
 
 Measured run
 ~~~~~~~~~~~~

@@ -553,8 +553,8 @@ write data and read data, and the BIST fail bits).
      - normal operation
      - ``scan_en`` = 0, TAP instruction not ``SCAN`` or ``MBIST``
    * - ``shift``
-     - scan shift with ``clk`` at 100 MHz
-     - ``scan_en`` = 1, TAP instruction ``SCAN`` (test mode on)
+     - scan shift and capture with ``clk`` at 100 MHz
+     - TAP instruction ``SCAN`` (test mode on), ``scan_en`` free
    * - ``bist``
      - memory BIST at speed on ``clk``
      - TAP instruction ``MBIST``, command and register ports closed
@@ -712,6 +712,12 @@ Every partition chain ends in a lockup latch, to avoid hold failures in shift
 between partitions whose clock trees are built separately. The top puts a
 lockup latch wherever its chains pass between ``reg_clk`` and ``clk`` flops.
 Test mode drives the test enable of every clock gate, so gated flops shift.
+In a scan test the tester drives ``clk`` and ``reg_clk`` from one clock, so
+the top delays ``reg_clk`` at its pin until the register port's flops are
+clocked 60 ps before the mean arrival of ``clk``. The paths between the two
+clocks then hold in the capture cycle with short repairs, and the chain that
+starts at the port's reset synchronizer keeps its hold against the budget of
+``scan_in``, which counts from ``clk``.
 
 Floorplan
 ---------
@@ -1195,12 +1201,9 @@ commands to one ring, and it must report 16 entries per cycle.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 190f7aa, the last commit that changed
-``rtl/``. The first full pass to GDS and sign-off ran on it, and its
-findings were answered in the interface (the power-up reset hold and the
-reload of ``MBIST`` after an abort) or in the layout, not in the RTL. A
-later change to ``rtl/`` needs a reason from a report, a review or a failing
-test, named in its commit message.
+The RTL is frozen at commit 1968073, the last commit that changed
+``rtl/``. A change to ``rtl/`` needs a reason from a report, a review or a
+failing test, named in its commit message.
 
 Models
 ------
