@@ -528,30 +528,42 @@ shifted in. Bit 0 is shifted out first.
 Memory BIST
 -----------
 
-An Update-IR that loads ``MBIST`` starts a run. The block closes the command
-and register ports, lets the commands already transferred finish with their
-responses, sends the wake-ups already due, and then runs a March C- test of
-all 42 memories at the speed of ``clk``. The run ends within 20,000 ``clk``
-cycles of the Update-IR. The done bit is set at least 32 ``clk`` cycles after
-the last fail bit has its final value, so a status read with done set always
-holds the final fail bits. Done and fail keep their values until the next run
-starts or a core reset.
+An Update-IR that loads ``MBIST`` starts a run. The TAP makes the instruction
+current on the falling edge of ``tck`` in Update-IR, and the times in this
+section count rising edges of ``clk`` after that falling edge.
+``cmda_ready`` and ``cmdb_ready`` fall at the fourth or fifth edge, and the
+register port takes no request after the third or fourth. A command
+transferred before then, or a register request taken, is carried out before
+the run, and the restore after the run clears its effect. The block lets the
+commands already transferred finish with their responses, sends the wake-ups
+already due, and then runs a March C- test of all 42 memories at the speed of
+``clk``. The run ends within 20,000 ``clk`` cycles of the Update-IR.
+
+Done falls at the third or fourth edge, so every capture of the status after
+that Update-IR reads done 0 until the run has ended. The fail bits are
+cleared when the engines start, once those commands and wake-ups are done,
+so they have a meaning only in a capture with done set. The done bit is set
+at least 32 ``clk`` cycles after the last fail bit has its final value, so a
+status read with done set always holds the final fail bits. Done and fail
+keep their values until the next run starts or a core reset.
 
 When the engines stop, because the run has ended or because it was aborted,
 the core is restored to its state after reset: every ring is cleared, and
 every thread that was parked before the run receives exactly one wake-up. Any
 Update-IR that loads another instruction, and a TAP reset, abort a run that is
 still going. The command and register ports open again once the restore is
-complete and the TAP no longer holds the ``MBIST`` instruction.
+complete and the TAP no longer holds the ``MBIST`` instruction. With the
+restore complete, ``cmda_ready`` and ``cmdb_ready`` rise at the fifth or sixth
+edge after the Update-IR that loads another instruction.
 
 Load ``MBIST`` only once the command ports have opened after a core reset, at
 the latest 200 ``clk`` cycles after ``rst_n`` rises. Load it again only after
-the restore has ended, which the opening of the command ports shows. An ``MBIST`` instruction loaded while the core is
-still being restored starts no run, and its done bit never rises. Note that
-the TAP can load the instruction again before the restore ends, even with
-``tck`` at 50 MHz or slower: when a run is aborted while the wake-ups already
-due are still being sent, its restore starts only after they have all been
-sent.
+the restore has ended, which the opening of the command ports shows. An
+``MBIST`` instruction loaded while the core is still being restored starts no
+run, and its done bit never rises. Note that the TAP can load the instruction
+again before the restore ends, even with ``tck`` at 50 MHz or slower: when a
+run is aborted while the wake-ups already due are still being sent, its
+restore starts only after they have all been sent.
 
 Scan
 ----
