@@ -880,8 +880,8 @@ to ``runs/``, headed by the checksums of the two netlists that it ran.
      - ``clk`` cycles
      - Time at 800 MHz
    * - every partition's engine reports done
-     - 2,585
-     - 3.23 us
+     - 2,577
+     - 3.22 us
    * - the status capture that first holds done (17th poll)
      - 2,896
      - 3.62 us
@@ -889,7 +889,7 @@ to ``runs/``, headed by the checksums of the two netlists that it ran.
      - 20,000
      - 25 us
 
-The command ports opened 21 ``clk`` cycles after the Update-IR that loaded
+The command ports opened 16 ``clk`` cycles after the Update-IR that loaded
 ``IDCODE``. The test time grows with the drain before the engines start,
 which the wake-ups already due bound to 600 cycles (Design plan, Memory
 BIST), so a run started in mid-traffic can take up to about 600 cycles more.
