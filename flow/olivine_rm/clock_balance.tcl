@@ -1,7 +1,7 @@
 # Register port clock balance
 
 # Delay reg_clk at its root until the register port's reg_clk flops are
-# clocked just ahead of the mean arrival of clk over the top's registers.
+# clocked ahead of the mean arrival of clk over the top's registers.
 # In the capture cycle of a scan test one clock drives both, and without
 # the delay every path from those flops into clk would need about 500 ps
 # of hold buffers.
@@ -39,10 +39,10 @@ set units [[ord::get_db_block] getDbUnitsPerMicron]
 set location [list [expr {double($port_x) / $units + 2.0}] [expr {double($port_y) / $units}]]
 set buffer_cell [lindex $::env(CLOCK_TREE_BUFFERS) 0]
 
-# Stop 60 ps short of clk, so that the chain that starts at the register
-# port's reset synchronizer keeps hold against scan_in's budget, whose
-# functional bound leaves that path no room for hold buffers
-set lead 60.0
+# Stop 140 ps short of clk, so that the chain that starts at the register
+# port's reset synchronizer holds against scan_in's budget without hold
+# buffers, since its functional bound leaves that path about 160 ps
+set lead 140.0
 set core_arrival [mean_arrival $core_pins]
 for {set step 0} {$step < 60} {incr step} {
   set port_arrival [mean_arrival $port_pins]

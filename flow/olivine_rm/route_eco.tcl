@@ -42,6 +42,10 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Repair slew and capacitance 2 % inside their limits, since sign-off's
+# extraction reads some long wires up to 1 % slower than this one
+repair_design -slew_margin 2 -cap_margin 2 -verbose
+
 # Repair hold, then the setup that it took
 # Both aim past zero, since the new wires are estimated until the next
 # extraction.
