@@ -20,6 +20,7 @@ module olivine_rm_tb;
   bit  clk;
   bit  reg_clk;
   bit  tck;
+  real tck_half = 10.055;
 
   initial begin
     clk_period = 1.25;
@@ -37,7 +38,7 @@ module olivine_rm_tb;
   initial begin
     tck = 1'b0;
     #7.29;
-    forever #10.055 tck = ~tck;
+    forever #(tck_half) tck = ~tck;
   end
 
   // Device ports
@@ -211,6 +212,15 @@ module olivine_rm_tb;
   // Test access port
   bit [3:0]     ir_loaded;
   realtime      last_clk_rise;
+  longint       update_fall_cycle;
+  realtime      update_fall_time;
+  longint       capture_cycle;
+  realtime      capture_time;
+  int           capture_parked;
+
+  // Status runs
+  rm_command    ring_puts [8];
+  int           parked_at_done;
 
   function automatic void fail(string text);
     env.fail(text);
@@ -689,6 +699,12 @@ module olivine_rm_tb;
     end
   endfunction
 
+  // Falling edge of tck in Update-IR, where the new instruction becomes current
+  function automatic void note_update_fall();
+    update_fall_cycle = cyc;
+    update_fall_time = $realtime;
+  endfunction
+
   // Queue a command on a port
   function automatic void offer(rm_command c);
     outstanding[c.ring]++;
@@ -812,9 +828,15 @@ module olivine_rm_tb;
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
+    if (env.tap_state == TAP_UPDATE_IR && trst_n === 1'b1) note_update_fall();
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
+    if (env.tap_state == TAP_CAPTURE_DR) begin
+      capture_cycle = cyc;
+      capture_time = $realtime;
+      capture_parked = parked_count();
+    end
     tdo_value = tdo;
     env.tap_clocked(tms_value, tdo, trst_n);
   endtask
@@ -1033,6 +1055,12 @@ module olivine_rm_tb;
     ir_loaded = IR_IDCODE;
     env.update_ir_cycle = 0;
     last_clk_rise = 0;
+    update_fall_cycle = -1;
+    update_fall_time = 0;
+    capture_cycle = -1;
+    capture_time = 0;
+    capture_parked = 0;
+    parked_at_done = 0;
   endfunction
 
   // Power-up reset of all three domains
@@ -2420,6 +2448,124 @@ module olivine_rm_tb;
     if (held_write_done) fail("register write acknowledged while MBIST is loaded");
   endtask
 
+  // Wait for the command ports after a BIST run or a TAP reset
+  task automatic wait_ports_open(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!(bist_stage == 0 && cmda_ready === 1'b1 && cmdb_ready === 1'b1) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bist_stage != 0 || cmda_ready !== 1'b1 || cmdb_ready !== 1'b1) begin
+      fail($sformatf("command ports still closed %0d cycles after the run", limit));
+      bist_stage = 0;
+      core_closed = 0;
+    end
+  endtask
+
+  // Read the status of a new run until done. The first capture comes
+  // 3.5 tck periods after the Update-IR, plus idle_steps periods.
+  task automatic status_until_done(int idle_steps);
+    bit [63:0] value;
+    int polls;
+    real periods;
+    tap_idle(idle_steps);
+    polls = 0;
+    do begin
+      tap_dr(6, 64'h0, value);
+      polls++;
+      if (polls == 1) begin
+        periods = (capture_time - update_fall_time) / (2.0 * tck_half);
+        $display("cycle %0d: first capture, %0.1f tck periods after the Update-IR, reads 0b%06b with %0d wake-ups to come",
+                 capture_cycle, periods, value[5:0], capture_parked);
+        if (value[0])
+          fail($sformatf("status 0b%06b in the first capture of a new run, %0d cycles after the Update-IR",
+                         value[5:0], capture_cycle - update_fall_cycle));
+      end
+    end while ((!value[0] || polls == 1) && cyc - update_fall_cycle < 30000);
+    parked_at_done = capture_parked;
+    if (!value[0]) begin
+      fail("memory BIST not done within 30000 cycles");
+      return;
+    end
+    bist_done_seen = 1;
+    $display("cycle %0d: done in capture %0d, %0d cycles after the Update-IR, status 0b%06b", capture_cycle, polls,
+             capture_cycle - update_fall_cycle, value[5:0]);
+    if (value[5:1] != fail_expected) fail($sformatf("memory BIST fail bits 0b%05b, expected 0b%05b", value[5:1], fail_expected));
+  endtask
+
+  task automatic put_rings_later(real delay_ns);
+    #(delay_ns);
+    for (int r = 0; r < 8; r++) begin
+      ring_puts[r] = env.make(r / 4, r, OP_PUT, 8, 128 * (r / 4) + r);
+      offer(ring_puts[r]);
+    end
+  endtask
+
+  // Every thread parks on one of rings 0 to 7, and a PUT to each ring makes
+  // all 256 wake-ups due as MBIST is loaded again
+  task automatic status_after_wakes(int idle_steps);
+    rm_command gets [256];
+    int earlier [256];
+    int wrong;
+
+    // Park 32 threads on each ring
+    for (int r = 0; r < 8; r++) config_ring(r, r, 1, 8);
+    for (int t = 0; t < 256; t++) begin
+      earlier[t] = wakes_seen[t];
+      gets[t] = env.make(t / 128, t % 8, OP_GET, 8, t);
+      offer(gets[t]);
+    end
+    wait_quiet();
+    foreach (gets[t]) env.check_status(gets[t], ST_PARKED);
+    if (parked_count() != 256) fail($sformatf("%0d threads parked, expected 256", parked_count()));
+
+    // Offer the PUTs 31 cycles ahead of the falling edge in Update-IR, 19 half
+    // periods after this edge, so that they transfer about 30 cycles ahead
+    @(posedge tck);
+    fork
+      put_rings_later(19.0 * tck_half - 31.0 * clk_period);
+    join_none
+    tap_ir(IR_MBIST);
+    $display("cycle %0d: PUTs transferred %0d to %0d cycles before the Update-IR, %0d wake-ups to come", cyc,
+             update_fall_cycle - ring_puts[0].xfer, update_fall_cycle - ring_puts[7].xfer, parked_count());
+    if (parked_count() == 0) fail("every wake-up was sent before MBIST was loaded");
+
+    // Read the status, then leave MBIST
+    status_until_done(idle_steps);
+    if (parked_at_done > 0)
+      fail($sformatf("done read with %0d of the wake-ups due before the run still to come", parked_at_done));
+    tap_ir(IR_BYPASS);
+    wait_ports_open();
+    wait_owed();
+    clocks(100);
+
+    // Check every response and wake-up
+    foreach (ring_puts[r]) env.check_status(ring_puts[r], ST_OK);
+    wrong = 0;
+    for (int t = 0; t < 256; t++) begin
+      if (wakes_seen[t] != earlier[t] + 1) begin
+        wrong++;
+        if (wrong <= 4) fail($sformatf("thread 0x%02h woken %0d times", t, wakes_seen[t] - earlier[t]));
+      end
+    end
+    $display("cycle %0d: %0d of 256 threads woken once", cyc, 256 - wrong);
+  endtask
+
+  // Captures of a new run must not show the done bit of the run before
+  task automatic test_mbist_status();
+    int idle_steps [6] = '{0, 2, 4, 6, 8, 10};
+    $display("complete run before the status runs");
+    tap_ir(IR_MBIST);
+    status_until_done(0);
+    tap_ir(IR_BYPASS);
+    wait_ports_open();
+    foreach (idle_steps[i]) begin
+      $display("status run %0d, first capture %0d.5 tck periods after the Update-IR", i + 1, 3 + idle_steps[i]);
+      status_after_wakes(idle_steps[i]);
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2433,6 +2579,7 @@ module olivine_rm_tb;
       "mbist": test_mbist();
       "mbist_abort": test_mbist_abort();
       "mbist_fail": test_mbist_fail();
+      "mbist_status": test_mbist_status();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
