@@ -15,12 +15,17 @@ module olivine_rm_tb;
   localparam bit [3:0] IR_BYPASS = 4'b1111;
   localparam bit [31:0] IDCODE_VALUE = 32'h1000_1001;
 
+  localparam int DELAY_CLOSE = 0;
+  localparam int DELAY_OPEN = 1;
+
   // Clocks: reg_clk and tck drift against clk on purpose
   real clk_period;
   bit  clk;
   bit  reg_clk;
   bit  tck;
   real tck_half = 10.055;
+  real tck_stretch = 0.0;
+  real tck_wait;
 
   initial begin
     clk_period = 1.25;
@@ -35,10 +40,16 @@ module olivine_rm_tb;
     forever #5.035 reg_clk = ~reg_clk;
   end
 
+  // A stretch lengthens one half period of tck, which moves its later edges against clk
   initial begin
     tck = 1'b0;
     #7.29;
-    forever #(tck_half) tck = ~tck;
+    forever begin
+      tck_wait = tck_half + tck_stretch;
+      tck_stretch = 0.0;
+      #(tck_wait);
+      tck = ~tck;
+    end
   end
 
   // Device ports
@@ -214,13 +225,26 @@ module olivine_rm_tb;
   realtime      last_clk_rise;
   longint       update_fall_cycle;
   realtime      update_fall_time;
+  real          update_fall_phase;
   longint       capture_cycle;
   realtime      capture_time;
   int           capture_parked;
+  longint       reg_req_cycle;
+  longint       reg_ack_cycle;
 
-  // Status runs
+  // Status runs and port delays after an Update-IR, delays indexed by DELAY_CLOSE and DELAY_OPEN
   rm_command    ring_puts [8];
   int           parked_at_done;
+  bit           port_delays_on;
+  bit           port_delay_lines;
+  int           delay_watch;
+  int           port_edges [2];
+  real          port_ns [2];
+  int           delay_edges_min [2];
+  int           delay_edges_max [2];
+  real          delay_periods_min [2];
+  real          delay_periods_max [2];
+  int           delay_loads [2];
 
   function automatic void fail(string text);
     env.fail(text);
@@ -609,7 +633,13 @@ module olivine_rm_tb;
     end
     if (bist_stage == 1 && !ready_a && !ready_b && two_beat_xfer[0] != k - 1 && two_beat_xfer[1] != k - 1)
       bist_stage = 2;
-    if (bist_stage == 1 && k - 1 - bist_load_cycle > 64) fail("command ports still open 64 cycles after MBIST was loaded");
+    // Count from the falling edge of tck in Update-IR, where the instruction
+    // becomes current, and stop tracking a load that closed nothing
+    if (bist_stage == 1 && update_fall_cycle > bist_load_cycle && k - 1 - update_fall_cycle > 64) begin
+      fail("command ports still open 64 cycles after MBIST was loaded");
+      bist_stage = 0;
+      core_closed = 0;
+    end
     if (bist_stage == 2 && pending[0].size() == 0 && pending[1].size() == 0) begin
       env.sb.bist_start();
       bist_stage = 3;
@@ -650,6 +680,9 @@ module olivine_rm_tb;
     end
     reg_ack_before = (reg_ack === 1'b1);
   end
+
+  always @(posedge reg_req) reg_req_cycle = cyc;
+  always @(posedge reg_ack) reg_ack_cycle = cyc;
 
   function automatic bit ports_busy();
     for (int p = 0; p < 2; p++) begin
@@ -703,6 +736,52 @@ module olivine_rm_tb;
   function automatic void note_update_fall();
     update_fall_cycle = cyc;
     update_fall_time = $realtime;
+    update_fall_phase = $realtime - last_clk_rise;
+    delay_watch = -1;
+    if (!port_delays_on) return;
+    if (ir_loaded == IR_MBIST && bist_stage == 1 && cmda_ready && cmdb_ready) delay_watch = DELAY_CLOSE;
+    else if (ir_loaded != IR_MBIST && bist_stage == 3 && bist_done_seen) delay_watch = DELAY_OPEN;
+    port_edges[0] = -1;
+    port_edges[1] = -1;
+  endfunction
+
+  // Port delays from that edge, counted in rising edges of clk
+  always @(negedge clk) begin
+    if (armed && delay_watch >= 0) port_delay_step();
+  end
+
+  function automatic string delay_name(int kind);
+    if (kind == DELAY_OPEN) return "open";
+    return "close";
+  endfunction
+
+  function automatic void port_delay_step();
+    int kind;
+    kind = delay_watch;
+    for (int p = 0; p < 2; p++) begin
+      if (port_edges[p] < 0 && port_ready(p) == (kind == DELAY_OPEN)) begin
+        port_edges[p] = int'(cyc - update_fall_cycle);
+        port_ns[p] = last_clk_rise - update_fall_time;
+      end
+    end
+    if (port_edges[0] >= 0 && port_edges[1] >= 0) begin
+      for (int p = 0; p < 2; p++) begin
+        real periods;
+        periods = port_ns[p] / clk_period;
+        if (port_edges[p] < delay_edges_min[kind]) delay_edges_min[kind] = port_edges[p];
+        if (port_edges[p] > delay_edges_max[kind]) delay_edges_max[kind] = port_edges[p];
+        if (periods < delay_periods_min[kind]) delay_periods_min[kind] = periods;
+        if (periods > delay_periods_max[kind]) delay_periods_max[kind] = periods;
+      end
+      delay_loads[kind]++;
+      if (port_delay_lines)
+        $display("cycle %0d: ports %s at clk edge %0d (port B %0d) after the Update-IR, %0.2f periods, tck %0.1f MHz, phase %0.3f ns",
+                 cyc, delay_name(kind), port_edges[0], port_edges[1], port_ns[0] / clk_period,
+                 500.0 / tck_half, update_fall_phase);
+      delay_watch = -1;
+    end else if (cyc - update_fall_cycle > 400) begin
+      delay_watch = -1;
+    end
   endfunction
 
   // Queue a command on a port
@@ -854,7 +933,8 @@ module olivine_rm_tb;
     note_ir(IR_IDCODE);
   endtask
 
-  task automatic tap_ir(bit [3:0] instruction);
+  // Shift an instruction in and stop in Update-IR
+  task automatic tap_ir_update(bit [3:0] instruction);
     bit [3:0] captured;
     bit value;
     bit unused;
@@ -869,8 +949,13 @@ module olivine_rm_tb;
     end
     tap_step(1, 0, unused);
     note_ir(instruction);
-    tap_step(0, 0, unused);
     if (captured != 4'b0001) fail($sformatf("IR captured 0b%04b, expected 0b0001", captured));
+  endtask
+
+  task automatic tap_ir(bit [3:0] instruction);
+    bit unused;
+    tap_ir_update(instruction);
+    tap_step(0, 0, unused);
   endtask
 
   task automatic tap_dr(int length, bit [63:0] data_in, output bit [63:0] data_out);
@@ -1057,10 +1142,23 @@ module olivine_rm_tb;
     last_clk_rise = 0;
     update_fall_cycle = -1;
     update_fall_time = 0;
+    update_fall_phase = 0;
     capture_cycle = -1;
     capture_time = 0;
     capture_parked = 0;
+    reg_req_cycle = -1;
+    reg_ack_cycle = -1;
     parked_at_done = 0;
+    port_delays_on = 0;
+    port_delay_lines = 0;
+    delay_watch = -1;
+    for (int i = 0; i < 2; i++) begin
+      delay_edges_min[i] = 1000;
+      delay_edges_max[i] = 0;
+      delay_periods_min[i] = 1000.0;
+      delay_periods_max[i] = 0.0;
+      delay_loads[i] = 0;
+    end
   endfunction
 
   // Power-up reset of all three domains
@@ -2463,6 +2561,18 @@ module olivine_rm_tb;
     end
   endtask
 
+  // Stretch tck once so that the falling edge in the next Update-IR, 19 half
+  // periods after this rising edge, comes phase_ns after a rising edge of clk.
+  // The TAP must be in Run-Test/Idle, where the extra edge keeps it.
+  task automatic tck_phase(real phase_ns);
+    real offset;
+    @(posedge tck);
+    offset = $realtime + 19.0 * tck_half - last_clk_rise;
+    offset -= clk_period * $floor(offset / clk_period);
+    tck_stretch = phase_ns - offset;
+    if (tck_stretch < 0.0) tck_stretch += clk_period;
+  endtask
+
   // Read the status of a new run until done. The first capture comes
   // 3.5 tck periods after the Update-IR, plus idle_steps periods.
   task automatic status_until_done(int idle_steps);
@@ -2566,6 +2676,132 @@ module olivine_rm_tb;
     end
   endtask
 
+  // TAP reset while exactly d rising edges of clk have seen MBIST, counted
+  // from the falling edge of tck in Update-IR
+  task automatic reset_after_update(int d);
+    bit [31:0] ring_config;
+    bit [31:0] ring_state;
+    int earlier;
+
+    // Fill ring 0 with 5 entries and park thread 0x05 on empty ring 1
+    config_ring(0, 0, 2, 9);
+    exec(0, 0, OP_PUT, 5, 16, ST_OK);
+    config_ring(1, 2, 1, 1);
+    if (parked[5]) wait_wake(5);
+    exec(0, 1, OP_GET, 8, 5, ST_PARKED);
+    earlier = wakes_seen[5];
+
+    // Load MBIST, then hold trst_n low for 4 tck cycles
+    tap_ir_update(IR_MBIST);
+    @(negedge tck);
+    note_update_fall();
+    tms = 1'b0;
+    repeat (d) @(posedge clk);
+    @(negedge clk);
+    trst_n = 1'b0;
+    tms = 1'b1;
+    env.tap_state = TAP_RESET;
+    env.update_ir_cycle = cyc;
+    note_ir(IR_IDCODE);
+    repeat (4) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+
+    // Check the restore
+    wait_ports_open();
+    wait_owed();
+    clocks(20);
+    reg_read(env.ring_reg(0, REG_CONFIG), ring_config);
+    reg_read(env.ring_reg(0, REG_STATE), ring_state);
+    $display("d %0d: ring 0 reads 0x%08h and 0x%08h, %0d wake-ups of thread 0x05", d, ring_config, ring_state,
+             wakes_seen[5] - earlier);
+    if (ring_config != 0 || ring_state != 0 || wakes_seen[5] != earlier + 1)
+      fail($sformatf("core not restored after a TAP reset %0d clk edges after the Update-IR that loads MBIST", d));
+  endtask
+
+  task automatic write_after_update();
+    bit [31:0] unused;
+    @(negedge tck);
+    repeat (12) @(posedge clk);
+    reg_access(1, env.ring_reg(5, REG_CONFIG), env.config_value(0, 2), unused, 0, 4000);
+    held_write_done = 1;
+  endtask
+
+  // Register write raised 12 clk cycles after the Update-IR that loads MBIST,
+  // with tck at 5 MHz: it must wait for the ports to open after the restore
+  task automatic write_in_slow_update();
+    bit unused;
+    bit [31:0] value;
+    longint loaded;
+    tck_half = 100.0;
+    tap_idle(2);
+    config_ring(5, 0, 1, 1);
+    held_write_done = 0;
+    tap_ir_update(IR_MBIST);
+    fork
+      write_after_update();
+    join_none
+    tap_step(0, 0, unused);
+    loaded = update_fall_cycle;
+    $display("cycle %0d: write of RING_CONFIG of ring 5 requested %0d cycles after the Update-IR", reg_req_cycle,
+             reg_req_cycle - loaded);
+    status_until_done(0);
+    tap_ir(IR_BYPASS);
+    wait_ports_open();
+    if (reg_ack_cycle > reg_req_cycle && reg_ack_cycle < ready_rise_cycle)
+      fail($sformatf("register write requested while MBIST was loaded acknowledged in cycle %0d, before the ports opened in cycle %0d",
+                     reg_ack_cycle, ready_rise_cycle));
+    for (int waited = 0; waited < 3000 && !held_write_done; waited++) @(negedge clk);
+    if (!held_write_done) fail("held register write not finished after the ports opened");
+    reg_read(env.ring_reg(5, REG_CONFIG), value);
+    $display("cycle %0d: RING_CONFIG of ring 5 reads 0x%08h", cyc, value);
+    env.reg_check(env.ring_reg(5, REG_CONFIG), value, env.config_value(0, 2), "RING_CONFIG of ring 5 written while MBIST was loaded");
+  endtask
+
+  // Complete runs with the Update-IRs at spread phases of tck against clk
+  task automatic port_delays(real half_ns, int phases);
+    tck_half = half_ns;
+    tap_idle(2);
+    for (int i = 0; i < phases; i++) begin
+      tck_phase(clk_period * (real'(i) + 0.5) / real'(phases));
+      tap_ir(IR_MBIST);
+      status_until_done(0);
+      tck_phase(clk_period * (real'((i + phases / 2) % phases) + 0.5) / real'(phases));
+      tap_ir(IR_BYPASS);
+      wait_ports_open();
+    end
+  endtask
+
+  // A new instruction is current from the falling edge of tck in Update-IR
+  task automatic test_tap_update();
+    // Close by the 4th rising edge of clk and open by the 5th; every load is measured
+    int edge_limit [2] = '{4, 5};
+    int loads [2] = '{30 + 1 + 8 + 4, 1 + 8 + 4};
+    port_delays_on = 1;
+    $display("TAP reset after the Update-IR that loads MBIST, tck at 50 MHz");
+    for (int d = 1; d <= 30; d++) reset_after_update(d);
+    port_delay_lines = 1;
+    $display("register write after the Update-IR that loads MBIST, tck at 5 MHz");
+    write_in_slow_update();
+    $display("port delays, tck at 50 MHz");
+    port_delays(10.055, 8);
+    $display("port delays, tck at 5 MHz");
+    port_delays(100.0, 4);
+    tck_half = 10.055;
+
+    // Report the delays from the falling edge of tck in Update-IR
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("ports %s at clk edges %0d to %0d after the Update-IR, %0.2f to %0.2f clk periods, %0d loads",
+               delay_name(kind), delay_edges_min[kind], delay_edges_max[kind],
+               delay_periods_min[kind], delay_periods_max[kind], delay_loads[kind]);
+      if (delay_loads[kind] != loads[kind])
+        fail($sformatf("%0d port delays measured, expected %0d", delay_loads[kind], loads[kind]));
+      if (delay_edges_max[kind] > edge_limit[kind])
+        fail($sformatf("ports %s %0d clk edges after the Update-IR, limit %0d", delay_name(kind),
+                       delay_edges_max[kind], edge_limit[kind]));
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2580,6 +2816,7 @@ module olivine_rm_tb;
       "mbist_abort": test_mbist_abort();
       "mbist_fail": test_mbist_fail();
       "mbist_status": test_mbist_status();
+      "tap_update": test_tap_update();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
