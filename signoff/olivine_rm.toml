@@ -114,12 +114,13 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # Benches
-# The second random seed runs as an extra bench, since the design's list
-# holds at most 12 runs.
+# The second random seed and the tests of the BIST status and of the TAP's
+# instruction update run as an extra bench, since the design's list holds at
+# most 12 runs.
 [[extra_bench]]
 top = "olivine_rm_tb"
 files = ["model/rm_ref.sv", "tb/rm_env.sv", "tb/olivine_rm_tb.sv"]
-plusargs = ["+test=random +seed=2"]
+plusargs = ["+test=random +seed=2", "+test=mbist_status", "+test=tap_update"]
 
 # Coverage
 [[coverage.exclude]]
