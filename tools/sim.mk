@@ -19,8 +19,9 @@ SIM_RTL := $(call sim_json,d["files"])
 SIM_BENCH := model/rm_ref.sv tb/rm_env.sv tb/olivine_rm_tb.sv
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_R.v
 
-# Runs, in the order of design.json, and the second fault run of the sign-off configuration
-SIM_RUNS := workload latency random1 random2 rings wake reset_core reset_reg reset_tap mbist mbist_abort mbist_fail1 mbist_fail2
+# Runs, in the order of design.json, and the extra runs of the sign-off configuration
+SIM_RUNS := workload latency random1 random2 rings wake reset_core reset_reg reset_tap mbist mbist_abort mbist_fail1 mbist_fail2 \
+  mbist_status tap_update
 sim_args_random1 := +test=random +seed=1
 sim_args_random2 := +test=random +seed=2
 sim_args_mbist_fail1 := +test=mbist_fail +memory_fault=u_part1.u_banks,u_part3.u_store,u_wait
