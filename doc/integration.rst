@@ -448,9 +448,8 @@ Port budgets count from the mean arrival of the clock at the block's port
 registers, not from the clock pin. Balance your tree to the ``clk`` pin with
 the insertion delay given in the Liberty model, so that the budgets hold at
 the cluster flops. In the final layouts the port-path registers lie within
-33.7 ps of their mean, and the mean arrivals of the top and the partitions
-lie 18 to 24 ps apart (own flat-timing check of release 1.1, top-28 with
-part-20).
+28.9 ps of their mean, and the mean arrivals of the top and the partitions
+lie 16 to 31 ps apart (own flat-timing check of top-39 with part-20).
 
 In shift mode, drive ``clk`` and ``reg_clk`` from one 10 ns clock, in phase.
 The scan chains pass from ``reg_clk`` flops into ``clk`` flops through a
@@ -579,15 +578,15 @@ corners, with these worst slacks.
    * - ``rm_part`` alone
      - +32.9 ps
      - +8.6 ps
-     - part-rel-2
+     - part-full-10
    * - ``olivine_rm`` with the partitions' timing models
-     - +63.0 ps
-     - +11.6 ps
-     - top-rel-2
+     - +64.3 ps
+     - +11.9 ps
+     - top-full-10
    * - flat across both levels
-     - +69.6 ps
-     - +6.8 ps
-     - own flat-timing check of release 1.1 (top-28 with part-20)
+     - +75.5 ps
+     - +8.6 ps
+     - own flat-timing check of top-39 with part-20
 
 Resets and start-up
 -------------------
@@ -743,17 +742,17 @@ alternating ``PUT`` and ``GET``. The measured drops are under Known limits.
      - Measured
      - Run
    * - whole block
-     - 215.1 mW
-     - top-rel-2
+     - 215.0 mW
+     - top-full-10
    * - one partition (``u_part0``, at full rate)
      - 45.8 mW
-     - part-rel-2
+     - part-full-10
    * - the top's own cells and wait-list macros
-     - 32.0 mW
-     - top-rel-2, less four partitions
+     - 31.9 mW
+     - top-full-10, less four partitions
 
 The top's run counts every partition at the power of ``u_part0``, although
-the workload keeps only ``u_part0`` and ``u_part1`` busy, so 215.1 mW is an
+the workload keeps only ``u_part0`` and ``u_part1`` busy, so 215.0 mW is an
 upper figure for that workload. Every SRAM macro counts with 1.5 mW, the
 specification's figure for an accessed macro, so these figures are
 estimates.
@@ -929,11 +928,12 @@ the RTL testbench (``test=mbist_abort``), and a TAP reset during a run in
 Known limits
 ------------
 
-Release 1.1 (commit d190985) is signed off at both levels:
-from a clean checkout, sign-off under the release bars read SIGNOFF PASS on
-``rm_part`` (part-rel-2) and on ``olivine_rm`` (top-rel-2), with a static drop
-of 1.10 % on ``VDD`` and 0.80 % on ``VSS`` at the top against 1.8 %
-(``runs/release_1.1.rst``). The table gives the figures that differ from the
+The layouts top-39 and part-20 are signed off at both levels: sign-off read
+SIGNOFF PASS on ``rm_part`` (part-full-10) and on ``olivine_rm``
+(top-full-10), with a static drop of 0.80 % on ``VDD`` and 0.68 % on
+``VSS`` at the top against 1.8 % (``runs/olivine_rm_top39_signoff.rst``).
+They are no release yet; the last release is 1.1 (commit d190985,
+``runs/release_1.1.rst``). The table gives the figures that differ from the
 plan, with the run that measured them.
 
 .. list-table::
@@ -946,16 +946,16 @@ plan, with the run that measured them.
      - Run
    * - top cells
      - 16,000 first, 25,264 synthesized in the corrected plan
-     - 25,269 synthesized, 80,269 placed and routed
-     - top-28
+     - 25,868 synthesized, 78,825 placed and routed
+     - top-39
    * - top buffers and hold cells
      - at most 23,000 (Design plan, Long runs)
-     - 45,419 (41,552 ``BUF`` and 3,867 ``HB`` cells)
-     - top-28
+     - 43,438 (39,661 ``BUF`` and 3,777 ``HB`` cells)
+     - top-39
    * - partition cells
      - 24,000 first, 19,436 placed in the corrected plan
      - 11,984 synthesized, 19,712 placed and routed
-     - part-rel-2, part-20
+     - part-full-10, part-20
    * - port B's command registers
      - in the south band
      - about half in the south band, the rest in the north channel
@@ -965,8 +965,8 @@ plan, with the run that measured them.
      - the deck ran on 249 of the top's 1,245 windows and 36 of the
        partition's 133; more draws were clean, about 357 distinct
        windows at the top and 82 in the partition in all
-     - top-rel-2, part-rel-2; the extra draws top-drc-s2 and part-drc-s2
-       to s9 on the layouts of release 1.0
+     - top-full-10, part-full-10; the extra draws top-drc-s2 and
+       part-drc-s2 to s9 on the layouts of release 1.0
 
 The top's extra cells are mostly repeaters on the runs of up to 770 um along
 the strip, and hold cells (``runs/olivine_rm_buffers.rst``). Fencing port B's

@@ -1018,8 +1018,8 @@ take) while its cells still crowd the middle of the strip, and the hold
 repair leaves the paths that it pads with 38 ps of hold slack at the median
 on global routes, against a margin of 10 ps.
 
-Release 1.1 holds 45,419 (41,552 ``BUF`` and 3,867 ``HB`` cells), with a
-hold margin of -1 ps before routing; the target stays missed
+The signed-off layout top-39 holds 43,438 (39,661 ``BUF`` and 3,777 ``HB``
+cells), with a hold margin of -1 ps before routing; the target stays missed
 (``signoff/pending``). Repeaters planted by script at 100 to 200 um, held
 from the repairs until global route, brought the count at the clock tree
 down to 32,736 ``BUF`` cells (top-34), but its global routes read setup

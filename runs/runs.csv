@@ -65,4 +65,5 @@ top-34,olivine_rm,layout SDC,global route,-266.0,-1697.1,2.3,-266.0,,,,8666.7,11
 top-35,olivine_rm,layout SDC,global route,-178.1,-848.0,2.0,-178.1,,,,9440.9,12.86,81810,6820,,,,"as top-34 at 100 um, 7,418 planted: 47,052 BUF cells; not taken"
 top-36,olivine_rm,layout SDC,final,6.4,0.0,-25.0,-116.2,,,0,8407.6,11.46,78658,6820,,,,"scan_en bounded at 5,960 ps, hold repaired between reg_clk and clk, reg_clk delayed to clk's mean arrival (31 buffers): shift hold from scan_in[13] to the register port's reset synchronizer -25.0 ps; not taken"
 top-37,olivine_rm,layout SDC,final,10.1,0.0,12.8,-94.1,,,0,8443.5,11.51,79258,6820,,,,"as top-36 without the reg_clk delay: hold repair put up to 30 buffers on each of the register port's 58 crossings into clk, 10.1 ps inside the functional bound; not taken"
-top-38,olivine_rm,layout SDC,final,14.2,0.0,12.9,-103.5,,,0,8375.3,11.41,78023,6820,,,,"reg_clk delayed to 60 ps ahead of clk's mean arrival (28 buffers): 39,731 BUF and 3,726 HB cells; taken"
+top-38,olivine_rm,layout SDC,final,14.2,0.0,12.9,-103.5,,,0,8375.3,11.41,78023,6820,,,,"reg_clk delayed to 60 ps ahead of clk's mean arrival (28 buffers): sign-off read setup -7.86 ps from scan_in[13] and 0.8 % over the slew limit on two pins; not taken"
+top-39,olivine_rm,layout SDC,final,35.6,0.0,12.7,-90.6,,,0,8418.5,11.47,78825,6820,,,,"reg_clk delayed to 140 ps ahead of clk's mean arrival (23 buffers), routed repair 2 % inside the slew limit: 39,661 BUF and 3,777 HB cells; taken (top-full-10)"
