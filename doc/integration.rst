@@ -455,7 +455,7 @@ In shift mode, drive ``clk`` and ``reg_clk`` from one 10 ns clock, in phase.
 The scan chains pass from ``reg_clk`` flops into ``clk`` flops through a
 lockup latch, and the shift constraints time the two as one clock, with
 setup and hold, for the shift and the capture cycle. The block delays ``reg_clk``
-at its pin so that the register port's flops are clocked about 60 ps before
+at its pin so that the register port's flops are clocked about 140 ps before
 the mean arrival of ``clk``, and the Liberty model's insertion delay of
 ``reg_clk`` includes that delay.
 
@@ -869,13 +869,16 @@ project's macro models, and without timing. The core is idle during the run,
 with no command in flight and no thread parked. The clocks are the
 testbench's own: ``clk`` at 800 MHz, ``tck`` at 49.7 MHz and ``reg_clk`` at
 99.3 MHz, drifting against each other. The target writes its summary lines
-to ``runs/``, headed by the checksums of the two netlists that it ran.
+to ``runs/``, headed by the checksums of the two netlists that it ran. Its
+figures count ``clk`` cycles from the rising edge of ``tck`` that enters the
+Update-IR, half a ``tck`` period before the falling edge from which the
+Interface (Memory BIST) counts.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Event, counted from the Update-IR that loads ``MBIST``
+   * - Event, after the Update-IR that loads ``MBIST``
      - ``clk`` cycles
      - Time at 800 MHz
    * - every partition's engine reports done
@@ -888,8 +891,9 @@ to ``runs/``, headed by the checksums of the two netlists that it ran.
      - 20,000
      - 25 us
 
-The command ports opened 16 ``clk`` cycles after the Update-IR that loaded
-``IDCODE``. The test time grows with the drain before the engines start,
+The command ports were open when the simulation first looked, one ``tck``
+period (16 ``clk`` cycles) after the Update-IR that loaded ``IDCODE``. The
+test time grows with the drain before the engines start,
 which the wake-ups already due bound to 600 cycles (Design plan, Memory
 BIST), so a run started in mid-traffic can take up to about 600 cycles more.
 

@@ -714,10 +714,11 @@ lockup latch wherever its chains pass between ``reg_clk`` and ``clk`` flops.
 Test mode drives the test enable of every clock gate, so gated flops shift.
 In a scan test the tester drives ``clk`` and ``reg_clk`` from one clock, so
 the top delays ``reg_clk`` at its pin until the register port's flops are
-clocked 60 ps before the mean arrival of ``clk``. The paths between the two
+clocked 140 ps before the mean arrival of ``clk``. The paths between the two
 clocks then hold in the capture cycle with short repairs, and the chain that
-starts at the port's reset synchronizer keeps its hold against the budget of
-``scan_in``, which counts from ``clk``.
+starts at the port's reset synchronizer holds against the budget of
+``scan_in``, which counts from ``clk``, without hold buffers, which its
+functional bound across the two clocks would not leave room for.
 
 Floorplan
 ---------
