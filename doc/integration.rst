@@ -578,11 +578,11 @@ corners, with these worst slacks.
    * - ``rm_part`` alone
      - +32.9 ps
      - +8.6 ps
-     - part-full-10
+     - part-rel-3
    * - ``olivine_rm`` with the partitions' timing models
      - +64.3 ps
      - +11.9 ps
-     - top-full-10
+     - top-rel-3
    * - flat across both levels
      - +75.5 ps
      - +8.6 ps
@@ -743,13 +743,13 @@ alternating ``PUT`` and ``GET``. The measured drops are under Known limits.
      - Run
    * - whole block
      - 215.0 mW
-     - top-full-10
+     - top-rel-3
    * - one partition (``u_part0``, at full rate)
      - 45.8 mW
-     - part-full-10
+     - part-rel-3
    * - the top's own cells and wait-list macros
      - 31.9 mW
-     - top-full-10, less four partitions
+     - top-rel-3, less four partitions
 
 The top's run counts every partition at the power of ``u_part0``, although
 the workload keeps only ``u_part0`` and ``u_part1`` busy, so 215.0 mW is an
@@ -932,13 +932,12 @@ the RTL testbench (``test=mbist_abort``), and a TAP reset during a run in
 Known limits
 ------------
 
-The layouts top-39 and part-20 are signed off at both levels: sign-off read
-SIGNOFF PASS on ``rm_part`` (part-full-10) and on ``olivine_rm``
-(top-full-10), with a static drop of 0.80 % on ``VDD`` and 0.68 % on
-``VSS`` at the top against 1.8 % (``runs/olivine_rm_top39_signoff.rst``).
-They are no release yet; the last release is 1.1 (commit d190985,
-``runs/release_1.1.rst``). The table gives the figures that differ from the
-plan, with the run that measured them.
+Release 1.2 (commit 9cb74ef, layouts top-39 and part-20) is signed off at
+both levels: from a clean checkout, sign-off read SIGNOFF PASS under the
+release bars on ``rm_part`` (part-rel-3) and on ``olivine_rm`` (top-rel-3),
+with a static drop of 0.80 % on ``VDD`` and 0.68 % on ``VSS`` at the top
+against 1.8 % (``runs/release_1.2.rst``). The table gives the figures that
+differ from the plan, with the run that measured them.
 
 .. list-table::
    :header-rows: 1
@@ -959,17 +958,17 @@ plan, with the run that measured them.
    * - partition cells
      - 24,000 first, 19,436 placed in the corrected plan
      - 11,984 synthesized, 19,712 placed and routed
-     - part-full-10, part-20
+     - part-rel-3, part-20
    * - port B's command registers
      - in the south band
-     - about half in the south band, the rest in the north channel
-     - top-24, top-5
+     - 132 of 1,072 in the south band, the rest in the north channel
+     - top-39, top-5
    * - DRC
      - the whole layout
      - the deck ran on 249 of the top's 1,245 windows and 36 of the
        partition's 133; more draws were clean, about 357 distinct
        windows at the top and 82 in the partition in all
-     - top-full-10, part-full-10; the extra draws top-drc-s2 and
+     - top-rel-3, part-rel-3; the extra draws top-drc-s2 and
        part-drc-s2 to s9 on the layouts of release 1.0
 
 The top's extra cells are mostly repeaters on the runs of up to 770 um along

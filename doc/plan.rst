@@ -772,10 +772,10 @@ and a fence only moves the long run to the other side of the register. A
 fence made setup worse by 1.5 ns at global route (top-5), and a region for
 the registers in the south band with regions for the T_x groups above their
 partitions by 0.5 ns, with a third more buffers (top-27,
-``runs/olivine_rm_buffer_attempts.rst``). Placement puts about half of port
-B's 1,072 command registers (``u_cmdb.u_head`` and ``u_cmdb.u_spare``) in the
-south band and the rest in the north channel. North and south pins follow
-the bit order of their cluster half and spread along the whole edge (1,071
+``runs/olivine_rm_buffer_attempts.rst``). Placement puts 132 of port B's
+1,072 command registers (``u_cmdb.u_head`` and ``u_cmdb.u_spare``) in the
+south band and the rest in the north channel (top-39). North and south
+pins follow the bit order of their cluster half and spread along the whole edge (1,071
 pins per edge, one per 0.77 um). Gaps between macros and between partitions
 are at most 10 um.
 
@@ -1019,9 +1019,9 @@ take) while its cells still crowd the middle of the strip, and the hold
 repair leaves the paths that it pads with 38 ps of hold slack at the median
 on global routes, against a margin of 10 ps.
 
-The signed-off layout top-39 holds 43,438 (39,661 ``BUF`` and 3,777 ``HB``
-cells), with a hold margin of -1 ps before routing; the target stays missed
-(``signoff/pending``). Repeaters planted by script at 100 to 200 um, held
+The layout top-39 of release 1.2 (sign-off run top-rel-3) holds 43,438
+(39,661 ``BUF`` and 3,777 ``HB`` cells), with a hold margin of -1 ps before
+routing; the target stays missed (``signoff/pending``). Repeaters planted by script at 100 to 200 um, held
 from the repairs until global route, brought the count at the clock tree
 down to 32,736 ``BUF`` cells (top-34), but its global routes read setup
 517 ps short before repair, and the repairs put the buffers back (``runs/olivine_rm_buffer_attempts.rst``, top-31 to top-35).

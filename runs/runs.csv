@@ -67,3 +67,5 @@ top-36,olivine_rm,layout SDC,final,6.4,0.0,-25.0,-116.2,,,0,8407.6,11.46,78658,6
 top-37,olivine_rm,layout SDC,final,10.1,0.0,12.8,-94.1,,,0,8443.5,11.51,79258,6820,,,,"as top-36 without the reg_clk delay: hold repair put up to 30 buffers on each of the register port's 58 crossings into clk, 10.1 ps inside the functional bound; not taken"
 top-38,olivine_rm,layout SDC,final,14.2,0.0,12.9,-103.5,,,0,8375.3,11.41,78023,6820,,,,"reg_clk delayed to 60 ps ahead of clk's mean arrival (28 buffers): sign-off read setup -7.86 ps from scan_in[13] and 0.8 % over the slew limit on two pins; not taken"
 top-39,olivine_rm,layout SDC,final,35.6,0.0,12.7,-90.6,,,0,8418.5,11.47,78825,6820,,,,"reg_clk delayed to 140 ps ahead of clk's mean arrival (23 buffers), routed repair 2 % inside the slew limit: 39,661 BUF and 3,777 HB cells; taken (top-full-10)"
+part-rel-3,rm_part,layout SDC,release,40.8,0.0,8.6,5.5,,,0,2580.2,53.26,19712,2996,,,,"release 1.2: clean build of commit 9cb74ef, the same layout as part-20 (equal netlist, DEF and SPEF); SIGNOFF PASS under the release bars, 29 checks (runs/release_1.2.rst)"
+top-rel-3,olivine_rm,layout SDC,release,35.6,0.0,12.7,-90.6,,,0,8418.5,11.47,78825,6820,,,,"release 1.2: clean build of commit 9cb74ef against part-rel-3, the same layout as top-39 (equal netlist, DEF and SPEF); SIGNOFF PASS under the release bars, 30 checks (runs/release_1.2.rst)"
